@@ -1,0 +1,145 @@
+Nancy-DAM design review
+=======================
+
+The plan was reviewed against the requirements before design work started,
+and again later, by reviewers who had no part in it. Each finding below is a
+case that they worked through the plan and showed to fail. The table gives
+the fix now in the plan and the specification, and the test or run that covers
+it. Figures come from the runs named in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 48-byte submessages: the carried submessage ends at word 3, the next
+       one runs from word 4 to word 9, and the walk took its next boundary
+       from a payload word of the flit.
+     - high
+     - A submessage that passes the flit's end is carried and ends the walk.
+       Per-word flags say whether ``next[w]`` passes the end, so the loop is
+       still two 8:1 selections.
+     - bench run ``carries``; placed timing of the loop at SS
+   * - R2
+     - A flit holds a carried 8-byte payload at word 0 and two more
+       submessages. With the carry in lane 0, one of the other two was
+       neither issued nor carried.
+     - high
+     - The carried submessage takes lane 0. SPLIT fills the lanes in carrier
+       order and holds the flit while two lanes are not enough.
+     - bench run ``carries`` (the flit above, and a carry followed by seven
+       8-byte submessages)
+   * - R3
+     - A short ``car_eop`` flit gave a boundary that wrapped into the next
+       carrier. An open submessage at ``car_eop`` ran into the next carrier.
+       After a core reset the rest of a carrier was parsed as headers.
+       Lengths 57 to 63 stepped eight words.
+     - high
+     - A ``car_sop`` flit starts at word 0 with the carry empty. An open carry
+       at ``car_sop``, a submessage past ``car_bytes`` and a bad
+       ``car_bytes`` are bounds faults. Flits are dropped until ``car_sop``
+       after reset and after ``car_eop``. The step is clamped to seven words.
+     - bench run ``malformed``
+   * - R4
+     - Eight header-only submessages in one flit left at t+9 with six stages,
+       with no stage to spare. One lane left at t+13.
+     - high
+     - CHECK registers straight into the east port registers (last pair at
+       t+8). SRAM wrappers hold data beside a bypass multiplexer. Two lanes
+       are built.
+     - ``FIGURE latency_max_cycles`` of bench run ``latency``, held to at
+       most 9 by the sign-off goal
+   * - R5
+     - Count 37, threshold 40. Software writes count 0 and threshold 4 one
+       stage ahead of a flagged submessage, which took the new count and the
+       old threshold and missed the crossing.
+     - high
+     - The bypass carries the whole 64-bit entry, for traffic and for table
+       writes, and the same entry is written back.
+     - counter pipeline model; bench run ``counters`` (writes one, two and
+       three stages ahead)
+   * - R6
+     - A counter write raises ``req``, the fabric side is reset, and a new
+       transfer in the first cycle after the reset is ended by the old
+       acknowledge although it was never performed.
+     - high
+     - The core returns ``busy`` from taking a request until it has seen the
+       request low. A new request is raised only when ``busy`` and ``ack``
+       are both low.
+     - message model; bench run ``fabric_reset`` (a reset at every ``hclk``
+       cycle of a transfer)
+   * - R7
+     - A count was written back while its request waited on ``wr_ready``. A
+       core reset then dropped the request and its crossing event, and the
+       count never crossed again.
+     - high
+     - A count is written back only when its pair leaves the east port
+       registers. A sticky status bit records a core reset, and software
+       rescans the counters.
+     - bench run ``core_reset`` (crossings behind an east stall and behind a
+       north stall)
+   * - R8
+     - With ``cpl_ready`` low for 20 us, a table write waited for a bubble and
+       held the AHB-Lite bus for about 8,000 cycles.
+     - medium
+     - Control and status answer in the fabric domain. A table access that
+       has not taken effect within 64 core cycles is refused with ERROR.
+     - bench run ``stalls`` (long north stall, table write ending with
+       ERROR, status read during the stall)
+   * - R9
+     - Revision A's top strip held about 930 um2 of cells, which filled the
+       top rows of revision B to 100% when legalized into its outline.
+     - high
+     - Revision A keeps a placement blockage over the top 12% of its core.
+     - floorplan check of both revisions; pin comparison of revision B
+       against revision A
+   * - R10
+     - At the port rate, 32-byte submessages arrive at 1.56 per cycle, so a
+       workload paced at the port rate cannot show two per cycle.
+     - medium
+     - The workload offers a flit in every cycle with both output ports
+       always ready.
+     - ``FIGURE submessages_per_kcycle`` of bench run ``workload``, held to
+       at least 2,000 by the sign-off goal
+   * - S1
+     - Window W has count 10. Flagged A (W), B (another window) and C (W)
+       run in consecutive cycles. A is written back at the edge where C's
+       read is issued, so C read 10 (or an undefined value) and wrote 11. With
+       A in the port register and B in the skid, A left while C waited in
+       CHECK on its old read data.
+     - high
+     - The register file wrapper forwards a write at the read's own edge and
+       every later write to the held address into its read data. CHECK takes
+       the entry from the skid and port registers first.
+     - counter pipeline model; bench run ``counters`` (this sequence, with
+       and without back-pressure)
+   * - S2
+     - After a fabric reset a cleared ``busy`` synchronizer let the fabric
+       side raise a new request while the core still finished an old read,
+       whose acknowledge then ended the new write.
+     - high
+     - The fabric side's ``busy`` and ``ack`` synchronizers reset to 1, so no
+       request is raised until the core's real levels have passed through.
+     - message model; bench run ``fabric_reset``
+   * - S3
+     - The plan gave no AHB-Lite response during a fabric reset. The usual
+       reset values (``hreadyout`` high, OKAY) reported lost writes as done
+       and accepted transfers while in reset.
+     - high
+     - ``hreadyout`` is low while the fabric side is in reset. After release
+       the data phase that was open across the reset ends with a two-cycle
+       ERROR, unless ``hready`` shows that it belonged to another slave.
+     - bench run ``fabric_reset``; the bench's reset assertions
+   * - S4
+     - A header with offset 4 and length 8 inside a valid window has no
+       defined result. Dropping offset bits 2:0 corrupts bytes 0 to 3 and
+       misses 8 to 11, and the put still counts.
+     - medium
+     - A nonzero offset[2:0] is a bounds fault with an event, no write and no
+       count, judged in CHECK.
+     - bench run ``malformed``
