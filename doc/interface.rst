@@ -481,14 +481,16 @@ A core reset alone:
 - flushes the pipeline, the carry and the event queue, and keeps the tables,
 - holds ``car_ready``, ``wr_valid`` and ``cpl_valid`` low while the core is in
   reset, and drops flits after it until a ``car_sop`` flit,
-- leaves each count as the last write-back before the reset made it: a count
-  is written back only when its submessage's request is accepted, or its pair
-  leaves with no write, so a request that was never accepted was never counted,
+- leaves each counter entry as the last write-back before the reset made it:
+  a count is written back only when its submessage's request is accepted, or
+  its pair leaves with no write, so a request that was never accepted was
+  never counted. A count or threshold write that ended OKAY but was not yet
+  written back is lost too, and software rewrites it,
 - loses events that were not yet delivered, so status bit 1 records the reset
   and software rescans the counters,
 - ends a table transfer that the core had taken, or that is passed to the core
-  while it is in reset, with ERROR. Such a transfer may or may not have taken
-  effect.
+  while it is in reset or within three ``clk`` cycles after the reset ends,
+  with ERROR. Such a transfer may or may not have taken effect.
 
 A fabric reset alone:
 

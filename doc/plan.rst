@@ -285,10 +285,15 @@ The synchronizers are reset to the level that blocks a new exchange:
   after a fabric reset no request is raised until the core's real levels have
   passed through them. A core access taken before the fabric reset then
   finishes, and its answer can never end a later transfer.
-- The core side's ``req`` synchronizer resets to 1, and the core takes a
-  request only after it has seen ``req`` low. A request that is high when a
-  core reset ends was passed to a core in reset, so the core answers it at
-  once with an error and no effect.
+- The core side ignores its ``req`` synchronizer for two cycles after a core
+  reset, until the synchronizer holds the real level, and then takes a
+  request only after it has seen ``req`` low. A request that is already high
+  then was passed to a core in reset, so the core answers it at once with an
+  error and no effect, without raising ``busy``.
+
+The message model found that answering the synchronizer's reset value
+instead would send an answer to a fabric side that has no request
+outstanding, which could then end the next transfer with a stale error.
 
 Other crossings are levels with two-flop synchronizers: receive enable into
 the core, and core in reset, pipeline idle and the Gray-coded dropped-flit
