@@ -1,0 +1,220 @@
+# Nancy-DAM build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+SYNTH := build/synth
+REVA := build/reva
+REVB := build/revb
+NETLIST := $(SYNTH)/nancy_dam.v
+PLACED_A := $(REVA)/6_place
+PLACED_B := $(REVB)/6_place
+
+include tools/tools.mk
+
+.PHONY: synth synth-count floorplan place place-revb eqcheck early check-floorplan \
+  test-check-floorplan picture ci-flow route gds route-revb gds-revb compare-pins \
+  test-compare-pins clock-report pictures signoff FORCE
+
+# Content stamps
+# A stamp is rewritten only when the sums of its inputs change, so a stage runs
+# again on new content, never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+synth: $(NETLIST)
+
+$(SYNTH)/inputs.sum: $(RTL) tools/synth.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(NETLIST): $(SYNTH)/inputs.sum
+	$(call synthesize,$(SYNTH),2)
+
+build/synth_lanes1/inputs.sum: $(RTL) tools/synth.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+build/synth_lanes1/nancy_dam.v: build/synth_lanes1/inputs.sum
+	$(call synthesize,build/synth_lanes1,1)
+
+synth-count: $(NETLIST) build/synth_lanes1/nancy_dam.v
+	@for folder in build/synth_lanes1 $(SYNTH); do \
+	  printf '%-20s %s\n' $$folder "$$(head -4 $$folder/results.txt | tail -3 | tr '\n' ' ')"; done
+
+# Revision A floorplan
+floorplan: $(REVA)/5_scan.odb
+
+$(REVA)/1_floorplan.sum: $(NETLIST) flow/floorplan.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(REVA)/1_floorplan.odb: $(REVA)/1_floorplan.sum
+	$(call layout,flow/floorplan.tcl,$(REVA),$(NETLIST),$(REVA)/1_floorplan.log)
+
+$(REVA)/2_macros.sum: $(REVA)/1_floorplan.odb flow/macros.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(REVA)/2_macros.odb: $(REVA)/2_macros.sum
+	$(call layout,flow/macros.tcl,$(REVA),$(NETLIST),$(REVA)/2_macros.log)
+
+$(REVA)/3_pins.sum: $(REVA)/2_macros.odb flow/pins.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(REVA)/3_pins.odb: $(REVA)/3_pins.sum
+	$(call layout,flow/pins.tcl,$(REVA),$(NETLIST),$(REVA)/3_pins.log)
+
+$(REVA)/4_pdn.sum: $(REVA)/3_pins.odb flow/pdn.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(REVA)/4_pdn.odb: $(REVA)/4_pdn.sum
+	$(call layout,flow/pdn.tcl,$(REVA),$(NETLIST),$(REVA)/4_pdn.log)
+
+$(REVA)/5_scan.sum: $(REVA)/4_pdn.odb flow/scan.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(REVA)/5_scan.odb: $(REVA)/5_scan.sum
+	$(call layout,flow/scan.tcl,$(REVA),$(NETLIST),$(REVA)/5_scan.log,SCAN_STEP=swap)
+
+# Revision A placement
+place: $(PLACED_A).odb
+
+$(PLACED_A).sum: $(REVA)/5_scan.odb flow/place.tcl flow/scan.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(PLACED_A).odb: $(PLACED_A).sum
+	$(call layout,flow/place.tcl,$(REVA),$(NETLIST),$(PLACED_A).log)
+
+# Revision B, from revision A's placement
+place-revb: $(PLACED_B).odb
+
+$(PLACED_B).sum: $(PLACED_A).odb flow/revb.tcl flow/pdn.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(PLACED_B).odb: $(PLACED_B).sum
+	$(call layout,flow/revb.tcl,$(REVB),$(NETLIST),$(PLACED_B).log,REVA_DIR=$(REVA))
+
+# Clock trees, routing, fill and GDS of one revision: $(call back_end,FOLDER)
+KIT := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64,$(KIT)/lef/$(macro).lef)
+STREAM_CELLS := $(foreach vt,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define back_end
+$(1)/7_cts.sum: $(1)/6_place.odb flow/cts.tcl flow/settings.tcl tools/layout_hooks.tcl $$(FUNC_SDC) FORCE
+	$$(stamp)
+
+$(1)/7_cts.odb: $(1)/7_cts.sum
+	$$(call layout,flow/cts.tcl,$(1),$$(NETLIST),$(1)/7_cts.log)
+
+$(1)/8_route.sum: $(1)/7_cts.odb flow/route.tcl flow/settings.tcl FORCE
+	$$(stamp)
+
+$(1)/8_route.odb: $(1)/8_route.sum
+	$$(call layout,flow/route.tcl,$(1),$$(NETLIST),$(1)/8_route.log)
+
+$(1)/9_final.sum: $(1)/8_route.odb flow/final.tcl flow/settings.tcl FORCE
+	$$(stamp)
+
+$(1)/final.def: $(1)/9_final.sum
+	$$(call layout,flow/final.tcl,$(1),$$(NETLIST),$(1)/9_final.log)
+
+# The fakerams have no layout in the kit, so they stay empty cells.
+$(1)/final.gds: $(1)/final.def
+	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(KIT)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $$(STREAM_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=nancy_dam -rd in_def=$(1)/final.def \
+	  -rd in_files="$$(STREAM_CELLS)" -rd seal_file="" -rd out_file=$(1)/stream.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 \
+	  || (tail -5 $(1)/gds.log; exit 1)
+	@mv $(1)/stream.gds $$@
+	@echo "gds: $$@"
+endef
+
+$(eval $(call back_end,$(REVA)))
+$(eval $(call back_end,$(REVB)))
+
+route: $(REVA)/8_route.odb
+gds: $(REVA)/final.gds
+route-revb: $(REVB)/8_route.odb
+gds-revb: $(REVB)/final.gds
+
+# Pins of revision B against revision A
+compare-pins: $(REVA)/final.def $(REVB)/final.def
+	python3 scripts/compare_pins.py $(REVA)/final.def $(REVB)/final.def
+
+# The comparison must reject a pin moved on a kept edge
+test-compare-pins: $(REVA)/final.def $(REVB)/final.def
+	bash tests/cases/compare_pins_moved/run.sh $(REVA)/final.def $(REVB)/final.def
+
+# Skew and insertion delay of every clock, macros included
+clock-report: $(REVA)/final.def $(REVB)/final.def
+	$(call layout,scripts/clock_report.tcl,$(REVA),$(NETLIST),$(REVA)/clock_report.log)
+	$(call layout,scripts/clock_report.tcl,$(REVB),$(NETLIST),$(REVB)/clock_report.log)
+	@cat $(REVA)/clock_report.txt $(REVB)/clock_report.txt
+
+# Pictures of both routed revisions
+pictures: build/pictures/reva_final.png build/pictures/revb_final.png
+
+build/pictures/rev%_final.png: build/rev%/final.def scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ RESOLUTION=0.3 openroad -exit -no_splash scripts/picture.tcl > $(@D)/picture_rev$*.log 2>&1
+	@echo "picture: $@"
+
+# Whole sign-off of both revisions, then the project's own checks
+# Every stage is rebuilt from content stamps, so a clean checkout runs the
+# whole flow. Each sign-off run takes 10 to 30 minutes.
+signoff: gds gds-revb
+	signoff run signoff/nancy_dam_reva.toml --out build/signoff/reva -j 4
+	signoff run signoff/nancy_dam_revb.toml --out build/signoff/revb -j 4
+	$(MAKE) check-floorplan test-check-floorplan compare-pins test-compare-pins clock-report
+
+# Equivalence of the synthesized and the placed netlist
+eqcheck: build/equivalence/synth/report.json build/equivalence/place/report.json
+
+build/equivalence/synth/report.json: $(NETLIST)
+	$(call prove,build/equivalence/synth,$(NETLIST),$(SYNTH))
+
+build/equivalence/place/report.json: $(PLACED_A).odb
+	$(call prove,build/equivalence/place,$(PLACED_A).v,$(SYNTH))
+
+# Early sign-off: constraints and taps of both placed revisions
+early: $(PLACED_A).odb $(PLACED_B).odb
+	signoff run signoff/nancy_dam_reva.toml --early $(PLACED_A).def --out build/signoff/early-reva
+	signoff run signoff/nancy_dam_revb.toml --early $(PLACED_B).def --out build/signoff/early-revb
+
+# Floorplan check of both placed revisions
+check-floorplan: $(PLACED_A).odb $(PLACED_B).odb
+	python3 scripts/check_floorplan.py --revision A --def $(PLACED_A).def --floorplan $(REVA)/floorplan.txt \
+	  --chains $(REVA)/scan_chains.txt
+	python3 scripts/check_floorplan.py --revision B --def $(PLACED_B).def --floorplan $(REVA)/floorplan.txt \
+	  --chains $(REVA)/scan_chains.txt
+
+# The check must reject a pin moved to the wrong edge
+test-check-floorplan: $(PLACED_A).odb
+	bash tests/cases/floorplan_wrong_edge/run.sh $(PLACED_A).def $(REVA)/floorplan.txt $(REVA)/scan_chains.txt
+
+# Picture of the placed revision A
+picture: build/pictures/reva_placed.png
+
+build/pictures/reva_placed.png: $(PLACED_A).odb scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_A).def PICTURE=$@ openroad -exit -no_splash scripts/picture.tcl > build/pictures/picture.log 2>&1
+	@echo "picture: $@"
+
+# Flow for CI: synthesis, floorplan and placement of revision A, equivalence,
+# then the early sign-off of both revisions
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+
+# Murphi models, outside CI
+include model/murphi/model.mk

@@ -1,0 +1,63 @@
+# Nancy-DAM placement
+
+source flow/settings.tcl
+set_thread_count $flow_threads
+load_stage $::env(STAGE_DIR)/5_scan.odb
+
+# Check the macros
+# Each must be fixed, inside the core, in R0 or MY, and clear of the others.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { error "macro $name is not fixed" }
+  if {[$inst getOrient] ni {R0 MY}} { error "macro $name is turned [$inst getOrient]" }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} { error "macro $name leaves the core" }
+  foreach other $macro_boxes {
+    lassign $other other_name lx ly ux uy
+    if {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
+      error "macros $name and $other_name overlap"
+    }
+  }
+  lappend macro_boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+check_constrained 0
+
+# Place globally, timing driven
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Stitch the scan chains by location
+set scan_step stitch
+source flow/scan.tcl
+
+# Buffer scan_en and repair slew and load
+# scan_en is held by case analysis in the functional SDC, so it needs -case_ports
+# to get its buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Legalize and repair setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+# Soften the strip's blockage
+# The strip's rows keep their taps for revision A's tap rule, and the placement
+# check refuses fixed cells under a hard blockage. No cell moves after this.
+foreach blockage [$block getBlockages] { $blockage setSoft }
+check_placement
+
+# Report
+estimate_parasitics -placement
+check_constrained
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(STAGE_DIR)/6_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/6_place_drv.txt
+
+save_stage 6_place

@@ -1,0 +1,6 @@
+run,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold,overflow,drc
+001-synth-count,2026-12-22,synthesis,1,21176,7298.9,13,0,not timed,,
+001-synth-count,2026-12-22,synthesis,2,32356,8909.5,6,0,not timed,,
+002-power-grid,2026-12-22,power grid,2,32356,8909.5,,,,,
+003-first-placement,2026-12-22,detailed placement rev A,2,35340,10008.5,75.65,0,not timed,0.0999,not routed
+003-first-placement,2026-12-22,detailed placement rev B,2,35340,10008.5,75.65,0,not timed,,not routed

@@ -1,0 +1,99 @@
+# Nancy-DAM revision A sign-off configuration
+
+include = "signoff/nancy_dam_reva.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/nancy_dam.v"
+def = "build/reva/final.def"
+gds = "build/reva/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit ships no usable model of these two macros.
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[timing]
+max_delay_ns = 1.0
+
+# Scan ports in functional mode: half a core period each way
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Scan ports in shift mode: the tester takes 4 ns of the 10 ns cycle each way
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name = ["car_*", "cpl_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["wr_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hready", "hwdata", "hrdata", "hreadyout", "hresp"]
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.2]
+
+# Reset pins: asynchronous in functional mode, driven by the tester in shift mode
+[[timing.port]]
+name = ["rst_n", "hresetn"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["rst_n", "hresetn"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite transfer is taken when hsel, htrans[1] and hready are high; htrans[0] only tells SEQ from NONSEQ, which this slave treats alike"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location during layout; functional mode holds scan_en low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset pin reaches only the first stage of its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives each domain's reset directly"
