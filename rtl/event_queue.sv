@@ -187,7 +187,8 @@ module event_queue
     events_ok = pending == 2'd0 || (pending == 2'd1 && room_one) || room_two;
   end
 
-  assign cpl_valid = out_valid;
+  // Offer no event in the reset cycle itself
+  assign cpl_valid = out_valid && !reset;
   assign cpl_event = out_event;
 
   assign idle = !out_valid && stored == '0 && !(|p_valid) && !(|s_valid);

@@ -48,7 +48,9 @@ module wr_output
   end
 
   assign stall_out    = s_valid;
-  assign p_leave      = p_valid && events_ok && (!(|p_write) || wr_ready);
+  // Hold the port quiet in the reset cycle itself, so that no request is taken
+  // and no count written back by logic that the same edge clears.
+  assign p_leave      = !reset && p_valid && events_ok && (!(|p_write) || wr_ready);
   assign load_p_check = slot_taken && (!p_valid || p_leave);
   assign load_p_skid  = s_valid && (!p_valid || p_leave);
   assign load_s       = slot_taken && p_valid && !p_leave;
@@ -167,7 +169,7 @@ module wr_output
   end
 
   // Drive the east port
-  assign wr_valid = p_write & {LANES{p_valid && events_ok}};
+  assign wr_valid = p_write & {LANES{!reset && p_valid && events_ok}};
   assign wr_addr  = p_addr;
   assign wr_data  = p_data;
   assign wr_mask  = p_mask;
