@@ -16,9 +16,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The kit ships no usable model of these two macros.
+# The kit's 256x32 model ORs writes into the array, and it ships no usable
+# model of the other two, so the project's own models stand in.
 [[macro]]
 name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
