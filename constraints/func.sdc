@@ -89,9 +89,10 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Clock crossings
 # Every crossing ends on a two-flop synchronizer or on data held stable until
-# one has passed its qualifier, so one core period bounds the skew between the
-# bits of a word and hold is cut.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# one has passed its qualifier, so hold is cut. The Gray-coded dropped-flit
+# count can step in consecutive clk cycles, so its bits must reach hclk with
+# less skew than one clk period: 800 ps bounds the way into hclk.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

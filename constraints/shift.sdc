@@ -18,6 +18,11 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets inactive while it shifts, because with
+# test_mode high a reset pulse would clear the registers of the chains.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports hresetn]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -51,7 +56,8 @@ set_output_delay {*}$fabric -max 4000 [get_ports {scan_out[11]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[11]}]
 
 # Resets
-# With test_mode high the tester drives each reset pin on its own domain's clock.
+# They are held by the case analysis above, so these budgets time nothing in
+# shift and only keep every input port's delay defined.
 set_input_delay {*}$core -max 4000 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 4000 [get_ports hresetn]

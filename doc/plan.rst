@@ -305,3 +305,356 @@ Scan
 Scan uses 12 chains, 11 on ``clk`` and one on ``hclk``, stitched by location
 after the first global placement. No chain ends on a synchronizer's first
 stage. ``scan_en`` drives the clock gates' test enable and gets a buffer tree.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. All twelve macros
+stand in one row along the south edge, so that revision B, which only lowers
+the north edge, keeps every macro in place.
+
+.. code-block:: text
+
+                 north: cpl_* above the event queue
+    +-------------------------------------------------------------+ rev A
+    | placement blockage (top 12% of the core), removed in rev B   |
+    +-------------------------------------------------------------+ rev B
+    | car  | payload pipeline, lanes 0 and 1, west to east | wr_* |
+    | in   | tag compare | window check | counters, events | port |
+    | split|                                                | regs |
+    | AHB  | T T T T T T T T     W  W     C  C              |      |
+    +-------------------------------------------------------------+
+      south: AHB and scan in the south-west gap, clk in the row's centre gap
+
+Sizes
+~~~~~
+
+The die is derived from the synthesized area, not from an estimate. The
+floorplan stage sums the netlist's cells and macros, sizes revision A's core
+for 41% utilization with a width of 1.7 times the height, and adds a 2.16 um
+margin on each side for the pins and the grid's edge. With the first full
+netlist (run 003):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Cells, synthesized
+     - 5,099 um2
+     - 5,099 um2
+   * - Macros
+     - 4,093 um2
+     - 4,093 um2
+   * - Core rows (0.27 um)
+     - 422
+     - 371
+   * - Core (um)
+     - 196.5 x 113.9
+     - 196.5 x 100.2
+   * - Die (um)
+     - 200.8 x 118.3
+     - 200.8 x 104.5
+   * - Synthesized cells and macros over the core
+     - 41.0%
+     - 46.7%
+
+Revision B drops the top 51 rows (12.1% of the core), which are the rows
+under revision A's placement blockage. Both revisions therefore hold the same
+cells in the same rows, and revision A's 41% and revision B's 47% describe
+one placement. The strip in revision A carries only the wires to the north
+pins. The blockage stays hard through placement and is made soft afterwards,
+so that its rows keep their taps.
+
+Macros
+~~~~~~
+
+The macros' pins lie on their west edge on M4, so the macros are placed in
+pairs that face a shared pin channel: the west macro of a pair is mirrored
+(MY) and the east one is not (R0). The row holds the eight tag macros first,
+then the two window macros and the two counter register files, in the order
+in which a submessage uses them. Each channel is sized at 32 pins per um of
+width for the pins that it serves. The gap at the centre of the row holds the
+``clk`` pin, and the south-west gap the AHB-Lite, reset and scan pins.
+
+Pins
+~~~~
+
+About 1,000 east pins (``wr_*`` for two lanes) and 523 west pins need an edge
+each. On every other track of M4 (0.048 um pitch) and M6 (0.064 um pitch) an
+edge carries 18.2 pins per um, so the east pins take about 55 um of the edge.
+West and east pins lie below revision B's height, centred on the core's
+lower part, on M4 and M6. North pins (``cpl_*``) are on M5 and M7 above the
+event queue and keep their order and x positions in revision B, where they
+move down with the edge. Pins are placed by edge and in bit order.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7 and power on M8 and M9. The cell rows have M1 and
+M2 rails, joined to M9 straps at an 8.64 um pitch by via stacks at most two
+cuts wide, so that signal tracks under a strap stay free. Each macro gets a
+macro grid (M5 straps on its M4 supply pins, joined through M8 to M9). The
+block's supply pins are the M9 straps. Static IR drop is held to 2% per rail
+with 3 mW for each 256x32 macro and 4 mW for each 128x64 macro.
+
+Clocks
+------
+
+The ``clk`` tree starts at the pin in the centre gap of the macro row. The
+macros' clock pins hang on the register tree, each behind a buffer of its
+own beside the leaf buffers, so that a memory is clocked with the registers
+that feed it. The ``hclk`` tree stays in the south-west corner with the AHB-Lite
+slave. After the trees are built, the SDC is read again so that port budgets
+count from the registers' mean clock arrival. ``make clock-report`` measures
+skew and insertion delay over every sink, macros included, and the run records
+give its figures.
+
+The design is flat, so no flat-timing script across a hierarchy is needed:
+the sign-off times the whole block in one pass.
+
+Constraints
+-----------
+
+The block is timed in two modes, each with its own SDC file under
+``constraints/``. Functional mode (``func``) is the main mode. Scan shift mode
+(``shift``) covers the chains and whatever the tester drives while it shifts.
+Both files name the clocks ``clk`` and ``hclk``, and both are in ps and fF. The
+port budgets that the specification fixes are taken from its limits file. This
+section derives the budgets that it leaves to the project, and the sign-off
+configurations of both revisions repeat them as port entries.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` period
+     - ``hclk`` period
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 1000 ps
+     - 2500 ps
+     - 0
+     - 0
+   * - ``shift``
+     - 10000 ps
+     - 10000 ps
+     - 1
+     - 1
+
+Setup uncertainty is 30 ps on ``clk`` and 75 ps on ``hclk``, and hold
+uncertainty is 8 ps on both, in every mode. Cell and net delays carry 5% early
+and late derates. The memory macros have a typical view only, so their cell
+delays carry 10% instead.
+
+In shift mode you hold ``test_mode`` high as well as ``scan_en``. The tester
+keeps ``test_mode`` high for the whole scan test, in shift and in capture, so
+that the reset pins control their domains directly. Timing shift mode with
+``test_mode`` low would leave out the reset bypass that the test really uses.
+
+Budgets of the project
+~~~~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, as the
+functional budgets of the specification do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input (min, max)
+     - Output (min, max)
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``func``
+     - ``clk``
+     - 0, 500 ps
+     - 0, 500 ps
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``func``
+     - ``hclk``
+     - 0, 500 ps
+     - 0, 500 ps
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - chain's clock
+     - 0, 4000 ps
+     - 0, 4000 ps
+   * - ``rst_n``, ``hresetn``
+     - ``func``
+     - own domain
+     - 0, 0
+     -
+   * - ``rst_n``, ``hresetn``
+     - ``shift``
+     - own domain
+     - 0, 4000 ps
+     -
+   * - functional ports
+     - ``shift``
+     - as in ``func``
+     - as in ``func``
+     - as in ``func``
+
+The figures follow from these rules:
+
+- In shift mode the tester takes 4 ns of the 10 ns cycle on each side. That
+  leaves 2 ns inside the block for the wire from a south pin to the first or
+  last flop of a chain, which is several times what the longest such wire
+  needs, so the chains can be stitched by location alone.
+- In functional mode the scan ports carry no function, but the timer still
+  sees the paths through the scan inputs of the flops. Half a period on each
+  side keeps them timed, so that no endpoint is left unconstrained, without
+  drawing the chain ends towards the pins.
+- The functional ports keep their functional budgets in shift mode. The slow
+  shift clock meets them with room, and no path from them is left untimed.
+- In shift mode the tester holds both reset pins inactive, because with
+  ``test_mode`` high a reset pulse would clear the chains. Case analysis holds
+  them, and their 4 ns budgets time nothing there.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+In functional mode ``rst_n`` and ``hresetn`` are asynchronous and reach only
+the first stage of their own ``reset_sync``. Each pin gets a zero input delay,
+which only ties it to its domain so that the bound has a clock to count from,
+then ``set_max_delay 1000 -ignore_clock_latency`` and a hold false path. One
+core period is ample for a wire to one flop, and it is the longest bound that
+the sign-off limits allow (``max_delay_ns`` = 1.0).
+
+Every signal between ``clk`` and ``hclk`` ends on a two-flop synchronizer, or
+is a word held stable until its qualifier has passed such a synchronizer. The
+crossings are bounded by ``set_max_delay -ignore_clock_latency`` from one
+clock to the other, with the hold checks cut: 1000 ps into ``clk`` and 800 ps
+into ``hclk``. The dropped-flit count is Gray-coded and can step in
+consecutive ``clk`` cycles, so its bits must arrive with less skew than one
+``clk`` period, which the 800 ps bound gives. The bound must be less
+than the time that the qualifier takes to pass its synchronizer, which is two
+periods of the receiving clock (2 ns into ``clk``, 5 ns into ``hclk``). Either
+bound leaves at least half of that, so the bits of a held word have settled
+before the receiving side samples them. Note that no crossing is a
+full false path and no clock groups are declared, so the timer still reports
+a crossing that grows past the bound.
+
+Exceptions in use
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_case_analysis`` on ``scan_en``, ``test_mode``
+     - both
+     - held by the system in functional mode, by the tester in shift mode
+   * - ``set_case_analysis`` on ``rst_n``, ``hresetn``
+     - ``shift``
+     - held inactive by the tester while it shifts
+   * - ``set_max_delay`` from ``rst_n``, ``hresetn``
+     - ``func``
+     - asynchronous pins into a reset synchronizer
+   * - ``set_max_delay`` between ``clk`` and ``hclk``
+     - both
+     - synchronized or held crossings
+   * - ``set_false_path -hold`` on the same paths
+     - as above
+     - a synchronizer does not need hold across the crossing
+
+Verification
+------------
+
+The specification (the Nancy-DAM interface) and a SystemVerilog reference
+model (``model/nancy_dam_model.sv``) came before the RTL. The self-checking
+testbench was written from the specification by an engineer who did not write
+the RTL. The sign-off command runs it on the RTL and on the netlists.
+
+Model checking
+~~~~~~~~~~~~~~
+
+``make model`` runs two Murphi models (outside CI; Debian package
+``rumur``). Each runs in under five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Checks
+     - Leaves out
+   * - ``messages``
+     - the table handshake with its synchronizers as delays of any length,
+       table writes and reads, a reset of either domain alone at any point,
+       the 64-cycle refusal, and traffic of two lanes to two windows: an
+       answer is taken only by the transfer that raised its request, an OKAY
+       write has taken effect and a refused one has not, a read returns the
+       value at its point, per-window order of writes, counts and events, and
+       freedom from deadlock
+     - two submessages, two transfers and one reset of each domain per run;
+       an event queue of two; TAGRD and TAGCMP as one stage and IN and SPLIT
+       as one register; bank splits, payloads, addresses, bounds arithmetic
+       and malformed carriers; register transfers and status; the effect of a
+       transfer that ends with ERROR across a reset
+   * - ``counter_pipe``
+     - the counter pipeline cycle by cycle from TAGCMP to the skid register,
+       with the register file's forwarding, the bypass, ``wr_ready`` stalls,
+       window bank splits and a counter or threshold write in a bubble: every
+       increment and crossing against a sequential reference
+     - three submessages and one table write per run; no core reset; no
+       table reads (so the skid register's bypass, which serves a counter
+       read while the output stage is stalled, is never selected); tag and
+       window tables (hit or miss is chosen on entry); ``events_ok`` as a free
+       input; counts and thresholds modulo 4
+
+The message model found one fault in the plan: a core that answered its
+``req`` synchronizer's reset value after a core reset would send an answer to
+a fabric side with no request outstanding, and the next transfer could take
+it as its own. The core now waits for the synchronizer to settle and refuses
+only a real request. The counter model, with the forwarding removed, shows
+the loss of a count written back at a later read's edge, the case of the
+second review.
+
+Testbench
+~~~~~~~~~
+
+``tests/run_bench.sh`` builds the bench with Verilator and runs every run. The
+sign-off command runs the same runs from ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``test=workload``
+     - a flit in every cycle of 32-byte submessages without bank conflicts,
+       both output ports ready; prints ``FIGURE submessages_per_kcycle``
+   * - ``test=latency``
+     - flits of one to eight submessages, carries and short last flits
+       without contention; prints ``FIGURE latency_max_cycles``
+   * - ``test=conflicts``
+     - tag and window bank conflicts, 40-, 48- and 56-byte submessages over
+       many flits, a carry followed by short submessages
+   * - ``test=malformed``
+     - short last flits, missing start or end flags, bad byte counts, lengths
+       57 to 63, unaligned offsets, a core reset in mid-carrier
+   * - ``test=counters``
+     - back-to-back flagged submessages to one window, counter and threshold
+       writes swept from 0 to 13 cycles ahead of them, misses and faults
+       mixed with table writes
+   * - ``test=backpressure``
+     - random east and north back-pressure, a long north stall with a table
+       write that ends with ERROR and a status read during the stall
+   * - ``test=core_reset``
+     - a core reset alone in mid-traffic with crossings behind east and north
+       stalls, a carrier in the first cycle after it, table transfers across
+       it
+   * - ``test=fabric_reset``
+     - a fabric reset at each cycle of four kinds of transfer, each followed
+       by a transfer in the first cycle after it; receive enable off and on
+   * - ``test=random``
+     - all of the above mixed, three seeds

@@ -94,8 +94,29 @@ from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "each reset pin reaches only the first stage of its domain's reset synchronizer"
 
+# Table handshake and status levels
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives each domain's reset directly"
+scheme = "synchroniser"
+from = ["u_ahb_slave.req", "u_ahb_slave.rx_enable", "u_table_bridge.ack", "u_table_bridge.busy", "u_table_bridge.core_idle", "u_table_bridge.drop_count_gray"]
+modes = ["func"]
+reason = "handshake levels, receive enable, pipeline idle and the Gray-coded dropped-flit count, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.sync_q"]
+modes = ["func"]
+reason = "the core's reset level is read as status bit 0 through a two-flop synchronizer in the fabric domain"
+
+# Held words of the table handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.req_half", "u_ahb_slave.req_index", "u_ahb_slave.req_table", "u_ahb_slave.req_wdata", "u_ahb_slave.req_write"]
+to = ["u_table_bridge.access_q"]
+modes = ["func"]
+reason = "held by the fabric side while req is high, and sampled only once the synchronized req is seen high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_bridge.resp_rdata", "u_table_bridge.resp_error"]
+modes = ["func"]
+reason = "held by the core while ack is high, and sampled only once the synchronized ack is seen high"

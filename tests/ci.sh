@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Nancy-DAM checks for every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count its verdict
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$(echo "$name" | tr ' ,' '__').log
+  mkdir -p build/ci
+  echo "ci: $name"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    echo "ci: $name passed in $((SECONDS - start)) s"
+    passed=$((passed + 1))
+  else
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -n 25 "$log"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# Function: sources, bench, mutants and coverage
+step "bench revision A" signoff run signoff/nancy_dam_reva.toml --only lock,design,bench --out build/signoff/ci-bench-reva
+step "bench revision B" signoff run signoff/nancy_dam_revb.toml --only lock,design,bench --out build/signoff/ci-bench-revb
+step "mutants" signoff run signoff/nancy_dam_reva.toml --only mutants --out build/signoff/ci-mutants
+step "coverage" signoff run signoff/nancy_dam_reva.toml --only coverage --out build/signoff/ci-coverage
+
+# Unit benches
+for script in tests/unit/run_*.sh; do
+  step "unit $(basename "$script" .sh)" bash "$script"
+done
+
+# Layout through placement, equivalence and early sign-off
+step "flow" make ci-flow
+step "floorplan check" make check-floorplan
+step "floorplan check rejects a pin on the wrong edge" make test-check-floorplan
+step "pin comparison rejects a moved pin" make test-compare-pins
+
+for name in "${failures[@]}"; do
+  echo "ci: failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
