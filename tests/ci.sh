@@ -43,6 +43,12 @@ step "floorplan check" make check-floorplan
 step "floorplan check rejects a pin on the wrong edge" make test-check-floorplan
 step "pin comparison rejects a moved pin" make test-compare-pins
 
+# Netlist checks on the placed revisions
+step "scan shift through every chain" make scan-sim
+step "scan shift rejects swapped scan connections" make test-scan-sim
+step "no control output unknown after reset" make xprop-sim
+step "reset check rejects a register without reset" make test-xprop-sim
+
 for name in "${failures[@]}"; do
   echo "ci: failed: $name"
 done

@@ -1,0 +1,62 @@
+# Netlist checks of the project
+
+SHELL := /bin/bash
+
+include tools/checks.mk
+
+# Stitched netlist that the simulations take: 6_place or final
+CHECK_STAGE ?= 6_place
+CHECKS := build/checks
+CELL_MODELS := $(CHECKS)/cells.v
+SIMULATION_ENVIRONMENT := SIMULATE="$(SIMULATE)" NETLIST_MODELS="$(CELL_MODELS) $(wildcard rtl/models/*.sv)" \
+  SIMULATION_SECONDS=300
+NETLIST_SIM := $(SIMULATION_ENVIRONMENT) bash scripts/netlist_sim.sh
+
+# Layout stage that writes a revision's stitched netlist: $(call stitched,REVISION_FOLDER)
+stitched = $(if $(filter final,$(CHECK_STAGE)),$(1)/final.def,$(1)/6_place.odb)
+
+.PHONY: own-checks scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets
+
+own-checks: scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets
+	@echo "own-checks: passed"
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $@
+
+# Scan shift through every chain of both revisions
+scan-sim: $(CELL_MODELS) $(call stitched,build/reva) $(call stitched,build/revb)
+	@mkdir -p $(CHECKS)/scan
+	awk '{ print $$1, NF - 1 }' build/reva/scan_chains.txt > $(CHECKS)/scan/reva_lengths.txt
+	awk '{ print $$1, NF - 1 }' build/revb/scan_chains.txt > $(CHECKS)/scan/revb_lengths.txt
+	@$(NETLIST_SIM) scan_shift_tb build/reva/$(CHECK_STAGE).v $(CHECKS)/scan/reva_$(CHECK_STAGE).log \
+	  "scan shift passed" +lengths=$(CHECKS)/scan/reva_lengths.txt
+	@$(NETLIST_SIM) scan_shift_tb build/revb/$(CHECK_STAGE).v $(CHECKS)/scan/revb_$(CHECK_STAGE).log \
+	  "scan shift passed" +lengths=$(CHECKS)/scan/revb_lengths.txt
+
+# The shift must fail on two swapped scan connections
+test-scan-sim: $(CELL_MODELS) $(call stitched,build/reva)
+	@$(SIMULATION_ENVIRONMENT) bash tests/cases/scan_swapped/run.sh \
+	  build/reva/$(CHECK_STAGE).v build/reva/scan_chains.txt
+
+# Reset from X of the synthesized and both stitched netlists
+xprop-sim: $(CELL_MODELS) build/synth/nancy_dam.v $(call stitched,build/reva) $(call stitched,build/revb)
+	@$(NETLIST_SIM) reset_x_tb build/synth/nancy_dam.v $(CHECKS)/reset/synth.log "reset check passed"
+	@$(NETLIST_SIM) reset_x_tb build/reva/$(CHECK_STAGE).v $(CHECKS)/reset/reva_$(CHECK_STAGE).log "reset check passed"
+	@$(NETLIST_SIM) reset_x_tb build/revb/$(CHECK_STAGE).v $(CHECKS)/reset/revb_$(CHECK_STAGE).log "reset check passed"
+
+# The reset check must fail on a control register without reset
+test-xprop-sim: $(CELL_MODELS) build/synth/nancy_dam.v
+	@$(SIMULATION_ENVIRONMENT) bash tests/cases/reset_dropped/run.sh build/synth/nancy_dam.v
+
+# Vt mix, starting utilization and scan structure of both revisions
+check-targets: build/synth/nancy_dam.v build/reva/6_place.odb build/revb/6_place.odb build/reva/final.def \
+  build/revb/final.def
+	python3 scripts/check_targets.py --revision A --synth build/synth/nancy_dam.v --def build/reva/6_place.def \
+	  --netlist build/reva/6_place.v --netlist build/reva/final.v
+	python3 scripts/check_targets.py --revision B --synth build/synth/nancy_dam.v --def build/revb/6_place.def \
+	  --netlist build/revb/6_place.v --netlist build/revb/final.v
+
+# The target check must fail on an SLVT share over 32%
+test-check-targets: build/synth/nancy_dam.v build/reva/6_place.odb
+	bash tests/cases/slvt_forced/run.sh build/synth/nancy_dam.v build/reva/6_place.def build/reva/6_place.v
