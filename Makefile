@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .PHONY: synth synth-count floorplan place place-revb eqcheck early check-floorplan \
   test-check-floorplan picture ci-flow route gds route-revb gds-revb compare-pins \
-  test-compare-pins clock-report pictures signoff FORCE
+  test-compare-pins clock-report ir-drop pictures signoff FORCE
 
 # Content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage runs
@@ -159,6 +159,14 @@ clock-report: $(REVA)/final.def $(REVB)/final.def
 	$(call layout,scripts/clock_report.tcl,$(REVB),$(NETLIST),$(REVB)/clock_report.log)
 	@cat $(REVA)/clock_report.txt $(REVB)/clock_report.txt
 
+# Static IR drop of both revisions, by estimate
+# Sign-off takes the workload's activity. This estimate takes the default
+# activity of the inputs, with the macro powers of the limits.
+ir-drop: $(REVA)/final.def $(REVB)/final.def
+	$(call layout,scripts/ir_drop.tcl,$(REVA),$(NETLIST),$(REVA)/ir_drop.log)
+	$(call layout,scripts/ir_drop.tcl,$(REVB),$(NETLIST),$(REVB)/ir_drop.log)
+	@cat $(REVA)/ir_drop.txt $(REVB)/ir_drop.txt
+
 # Pictures of both routed revisions
 pictures: build/pictures/reva_final.png build/pictures/revb_final.png
 
@@ -173,7 +181,7 @@ build/pictures/rev%_final.png: build/rev%/final.def scripts/picture.tcl
 signoff: gds gds-revb
 	signoff run signoff/nancy_dam_reva.toml --out build/signoff/reva -j 4
 	signoff run signoff/nancy_dam_revb.toml --out build/signoff/revb -j 4
-	$(MAKE) check-floorplan test-check-floorplan compare-pins test-compare-pins clock-report
+	$(MAKE) check-floorplan test-check-floorplan compare-pins test-compare-pins clock-report ir-drop
 
 # Equivalence of the synthesized and the placed netlist
 eqcheck: build/equivalence/synth/report.json build/equivalence/place/report.json
@@ -218,3 +226,11 @@ ci-flow:
 
 # Murphi models, outside CI
 include model/murphi/model.mk
+
+# Checks for every landing
+.PHONY: ci
+ci:
+	bash tests/ci.sh
+
+# Netlist checks of the project
+include tests/checks.mk
