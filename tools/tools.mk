@@ -19,7 +19,7 @@ endef
 define layout
 	@mkdir -p $(2)
 	@echo "layout: $(1) in $(2)"
-	$(5) NETLIST=$(3) FUNC_SDC=$(FUNC_SDC) STAGE_DIR=$(2) $(LAYOUT) $(1) > $(4) 2>&1 || (grep -E "Error|ERROR" $(4) | tail -5; exit 1)
+	$(5) NETLIST=$(3) FUNC_SDC=$(FUNC_SDC) STAGE_DIR=$(2) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT) $(1) > $(4) 2>&1 || (grep -E "Error|ERROR" $(4) | tail -5; exit 1)
 endef
 
 # Prove a netlist equal to the RTL: $(call prove,FOLDER,NETLIST,SYNTH_FOLDER)
