@@ -287,6 +287,7 @@ package nancy_dam_model_pkg;
 
     int         writes_seen;
     int         events_seen;
+    int         written_idx;
 
     function new();
       nd_world w = new();
@@ -303,6 +304,7 @@ package nancy_dam_model_pkg;
       flit_edge = 0;
       writes_seen = 0;
       events_seen = 0;
+      written_idx = -1;
     endfunction
 
     // Carrier walk
@@ -453,6 +455,7 @@ package nancy_dam_model_pkg;
     function string observe_write(bit [44:0] addr, bit [447:0] data, bit [6:0] mask);
       nd_world next[$];
       string   wanted = "nothing";
+      written_idx = -1;
       foreach (worlds[i]) begin
         nd_world w = worlds[i];
         bit match;
@@ -464,6 +467,7 @@ package nancy_dam_model_pkg;
         if (match) begin
           write_t e = w.writes.pop_front();
           if (e.idx > w.seen) w.seen = e.idx;
+          if (written_idx < 0 || e.idx < written_idx) written_idx = e.idx;
           next.push_back(w);
         end
       end
@@ -647,6 +651,18 @@ package nancy_dam_model_pkg;
     endfunction
 
     // Queries for the bench
+
+    // Fewest undelivered events up to submessage idx in any history
+    function int events_owed_through(int idx);
+      int fewest = -1;
+      foreach (worlds[i]) begin
+        int count = 0;
+        foreach (worlds[i].events[k]) if (worlds[i].events[k].idx <= idx) count++;
+        if (fewest < 0 || count < fewest) fewest = count;
+      end
+      return fewest;
+    endfunction
+
     function bit outputs_due();
       foreach (worlds[i]) if (worlds[i].writes.size() == 0 && worlds[i].events.size() == 0) return 0;
       return 1;

@@ -55,7 +55,12 @@ module nancy_dam_tb #(
   logic [11:0]      scan_in = '0;
   logic [11:0]      scan_out;
 
-  nancy_dam dut (.*);
+  // The probe below flips car_valid inside the cycle, and the pin carries
+  // the driver's value again before every clk edge.
+  logic car_valid_flip = 0;
+  wire  car_valid_pin = car_valid ^ car_valid_flip;
+
+  nancy_dam dut (.*, .car_valid(car_valid_pin));
 
   // One-slave interconnect
   logic dphase_slave = 0;
@@ -105,6 +110,7 @@ module nancy_dam_tb #(
   bit     judge_core = 0;
   int     core_resets = 0;
   real    core_change_time = -1000.0;
+  real    core_leave_time = -1000.0;
   bit     at_boundary = 1;
   real    last_flit_time = -1000.0;
   int     flits_accepted = 0;
@@ -121,6 +127,7 @@ module nancy_dam_tb #(
   bit [7*LANES-1:0]     prev_wr_mask = '0;
   bit                   prev_cpl_wait = 0;
   bit [63:0]            prev_cpl_event = '0;
+  int                   accepted_idx = -1;
 
   bit     measure_latency = 0;
   int     latency_max = -1;
@@ -149,6 +156,8 @@ module nancy_dam_tb #(
 
   // Ready drivers
   int     wr_ready_percent = 100;
+  bit     wr_low_runs = 0;
+  int     wr_low_left = 0;
   int     cpl_ready_percent = 100;
   bit     wr_stall = 0, cpl_stall = 0;
 
@@ -196,6 +205,7 @@ module nancy_dam_tb #(
         if (wr_valid[l] !== 1'b1) continue;
         message = model.observe_write(wr_addr[45*l +: 45], wr_data[448*l +: 448], wr_mask[7*l +: 7]);
         if (message != "") fail({"east port: ", message});
+        else if (model.written_idx > accepted_idx) accepted_idx = model.written_idx;
         writes_accepted++;
       end
       last_output_time = $realtime;
@@ -234,6 +244,15 @@ module nancy_dam_tb #(
     end
   endfunction
 
+  // Every event of a submessage up to the newest accepted write has entered
+  // the queue by now, so more than 16 of them undelivered means overflow.
+  function automatic void check_event_room();
+    int held;
+    if (accepted_idx < 0) return;
+    held = model.events_owed_through(accepted_idx);
+    if (held > 16) fail($sformatf("%0d events held after the write of submessage %0d, the queue holds 16", held, accepted_idx));
+  endfunction
+
   function automatic void enter_core_reset();
     core_in_reset = 1;
     core_resets++;
@@ -255,9 +274,11 @@ module nancy_dam_tb #(
     if (judge_core) begin
       if (core_in_reset) check_core_quiet();
       else begin
+        accepted_idx = -1;
         watch_east();
         watch_north();
         watch_west();
+        check_event_room();
       end
       if (model.world_problem() != "") begin
         fail({"bench: ", model.world_problem()});
@@ -279,6 +300,7 @@ module nancy_dam_tb #(
       if (rst_high_edges == RESET_LEAVE_EDGE && core_in_reset) begin
         core_in_reset = 0;
         core_change_time = $realtime;
+        core_leave_time = $realtime;
       end
     end
 
@@ -306,6 +328,29 @@ module nancy_dam_tb #(
     // Drive the ready inputs
     wr_ready <= !wr_stall && ($urandom_range(99) < wr_ready_percent);
     cpl_ready <= !cpl_stall && ($urandom_range(99) < cpl_ready_percent);
+    if (wr_low_runs) begin
+      if (wr_low_left > 0) begin
+        wr_ready <= 0;
+        wr_low_left--;
+      end else if ($urandom_range(99) < 60) wr_low_left = $urandom_range(1, 5);
+    end
+  end
+
+  // Probe car_ready against car_valid within each cycle. The flips come from
+  // a shift register rather than $urandom, so every run keeps its stimulus.
+  bit [15:0] flip_pattern = 16'hACE1;
+
+  always @(posedge clk) begin
+    logic ready_copy;
+    #(0.2 * clk_period);
+    ready_copy = car_ready;
+    flip_pattern = {flip_pattern[14:0], flip_pattern[15] ^ flip_pattern[13] ^ flip_pattern[12] ^ flip_pattern[10]};
+    car_valid_flip = flip_pattern[0];
+    #(0.25 * clk_period);
+    if (car_ready !== ready_copy) fail("car_ready changed with car_valid inside a cycle");
+    car_valid_flip = 0;
+    #(0.25 * clk_period);
+    if (car_ready !== ready_copy) fail("car_ready changed with car_valid inside a cycle");
   end
 
   // Fabric side: AHB monitor and master
@@ -424,7 +469,10 @@ module nancy_dam_tb #(
 
   function automatic void close_phase(bit resp, bit [63:0] rdata, bit [63:0] wdata);
     real   held = $realtime - dp.start_time;
-    bit    reset_hit = dp.core_reset_seen || core_in_reset || core_resets != dp.core_resets_at_start;
+    // A transfer passed to the core within three clk cycles after a core
+    // reset may be refused, and its address phase is the earliest it can pass.
+    bit    reset_hit = dp.core_reset_seen || core_in_reset || core_resets != dp.core_resets_at_start ||
+                       dp.start_time <= core_leave_time + 3 * clk_period;
     string message;
 
     // Every ERROR takes two cycles
@@ -626,7 +674,7 @@ module nancy_dam_tb #(
   bit [14:0] way_high[int][4];
   bit        way_valid[int][4];
   int        way_window[int][4];
-  bit [63:0] window_entry[WINDOWS];
+  bit [63:0] window_entry[256];
 
   // Stimulus, kept in a class so the simulator builds each task once
   class bench_tasks;
@@ -703,6 +751,23 @@ module nancy_dam_tb #(
       bit error;
       ahb_read(16'h2800 + 16'(8 * window), 3'd3, value, error);
       if (error) fail($sformatf("counter %0d read ended ERROR", window));
+    endtask
+
+    task read_counter_half(int window, bit upper, output bit [31:0] value);
+      bit error;
+      bit [63:0] rdata;
+      ahb_read(16'h2800 + 16'(8 * window) + (upper ? 16'd4 : 16'd0), 3'd2, rdata, error);
+      if (error) fail($sformatf("counter %0d %s read ended ERROR", window, upper ? "threshold" : "count"));
+      value = upper ? rdata[63:32] : rdata[31:0];
+    endtask
+
+    task read_tag(int set, int way, output bit [31:0] value);
+      bit error;
+      bit [63:0] rdata;
+      bit [15:0] addr = tag_addr(set, way);
+      ahb_read(addr, 3'd2, rdata, error);
+      if (error) fail($sformatf("tag read set %0d way %0d ended ERROR", set, way));
+      value = addr[2] ? rdata[63:32] : rdata[31:0];
     endtask
 
     task write_control(bit enable);
@@ -817,6 +882,49 @@ module nancy_dam_tb #(
       int window;
       bit [23:0] tag = hit_tag(pick_set(parity), window);
       put_sub(words, tag, len, $urandom_range(99) < flag_percent, good_offset(window, len));
+    endfunction
+
+    // One flit of long payloads, in lane 0 or beside a short one in lane 1
+    function void put_long_flit(ref bit [63:0] words[$]);
+      case ($urandom_range(3))
+        0: begin
+          put_good(words, 0, 0, 30);
+          put_good(words, 1, 41 + $urandom_range(7), 50);
+        end
+        1: put_good(words, $urandom_range(1), 49 + $urandom_range(7), 50);
+        2: begin
+          put_good(words, 0, 17 + $urandom_range(7), 50);
+          put_good(words, 1, 17 + $urandom_range(7), 50);
+        end
+        default: begin
+          put_good(words, 1, 0, 30);
+          put_good(words, 0, 33 + $urandom_range(7), 50);
+          put_good(words, 1, 0, 30);
+        end
+      endcase
+    endfunction
+
+    // Counts that carry through many bits, with thresholds one to a few
+    // increments away and some that a faulty compare would confuse
+    function void pick_count(output bit [31:0] count, output bit [31:0] threshold);
+      int ones = $urandom_range(1, 31);
+      case ($urandom_range(5))
+        0, 1: count = $urandom;
+        2, 3: count = ((32'($urandom) << ones) | ((32'd1 << ones) - 1)) - 32'($urandom_range(2));
+        4: count = 32'hFFFF_FFFF - 32'($urandom_range(3));
+        default: count = 32'h7FFF_FFFF - 32'($urandom_range(3));
+      endcase
+      case ($urandom_range(11))
+        0, 1, 2, 3: threshold = count + 32'($urandom_range(1, 3));
+        4: threshold = count + 32'($urandom_range(4, 40));
+        5: threshold = count + 32'd2 + (32'd2 << $urandom_range(1, 29));
+        6: threshold = count + 32'd1 + (32'd1 << $urandom_range(1, 30));
+        7: threshold = count ^ (32'($urandom) & ((32'd1 << $urandom_range(1, 8)) - 1));
+        8: threshold = count ^ (32'd1 << $urandom_range(31));
+        9: threshold = 32'($urandom_range(3));
+        10: threshold = count - 32'($urandom_range(2));
+        default: threshold = $urandom;
+      endcase
     endfunction
 
     // Any submessage: hits, misses, faults
@@ -1153,6 +1261,32 @@ module nancy_dam_tb #(
       end
       wait_flits();
 
+      $display("[%0.3f ns] malformed: offsets far past the window, one bit at a time", $realtime);
+      for (int round = 0; round < 2; round++) begin
+        words = {};
+        for (int b = 12; b < 32; b++) begin
+          int set = pick_set(b % 2);
+          bit [23:0] tag = hit_tag(set, window);
+          int len = 8 * $urandom_range(7);
+          put_sub(words, tag, len, 1, good_offset(window, len) | (32'd1 << b));
+        end
+        queue_carrier(words);
+      end
+      wait_flits();
+
+      $display("[%0.3f ns] malformed: more than 64 dropped flits", $realtime);
+      wr_ready_percent = 100;
+      words = {};
+      for (int k = 0; k < 4; k++) put_good(words, k % 2, 16, 30);
+      queue_carrier(words);
+      for (int batch = 0; batch < 2; batch++) begin
+        queue_stray(35);
+        wait_flits();
+        wait_clk(40);
+        read_status(status);
+        $display("[%0.3f ns] malformed: status reads %0d dropped flits", $realtime, status[31:16]);
+      end
+
       $display("[%0.3f ns] malformed: core reset in mid-carrier", $realtime);
       for (int r = 0; r < 3; r++) begin
         words = {};
@@ -1268,6 +1402,142 @@ module nancy_dam_tb #(
         end
       end
 
+      $display("[%0.3f ns] counters: count write meeting flagged traffic behind east stalls", $realtime);
+      for (int stall = 0; stall < 4; stall++) begin
+        for (int delay = 0; delay < 16; delay++) begin
+          int        id;
+          bit        error;
+          bit [63:0] rdata;
+          bit [31:0] written = $urandom;
+          write_counter(win_w, written + 32'($urandom_range(1, 3)), $urandom);
+          wait_clk(5);
+
+          // A long write ahead keeps the east port busy while the access passes
+          words = {};
+          put_sub(words, tag_other, 48, 0, good_offset(win_other, 48));
+          for (int k = 0; k < 4; k++) put_sub(words, tag_w, 8 * (k % 2), 1, good_offset(win_w, 8));
+          car_hold = 1;
+          queue_carrier(words);
+          @(posedge hclk);
+          id = ahb_post(1, 16'h2800 + 16'(8 * win_w), 3'd2, {32'($urandom), written});
+          while (!(dp.open && dp.kind == K_TABLE)) @(posedge hclk);
+          wait_clk(delay);
+          car_hold = 0;
+          if (stall > 0) begin
+            wait_clk((delay + stall) % 5);
+            wr_stall = 1;
+            wait_clk(stall + delay % 3);
+            wr_stall = 0;
+          end
+          ahb_wait(id, error, rdata);
+          if (error) fail("count write ended ERROR with the pipeline moving");
+          drain();
+          read_counter(win_w, value);
+        end
+      end
+
+      // Give windows 0 to 15 a tag each in four sets of their own
+      $display("[%0.3f ns] counters: pairs to one window with large counts", $realtime);
+      begin
+        bit [23:0] window_tag[16];
+        int        pair_sets[$];
+        while (pair_sets.size() < 4) begin
+          int set = 2 * $urandom_range(255) + pair_sets.size() % 2;
+          bit clash = 0;
+          foreach (even_sets[i]) if (even_sets[i] == set) clash = 1;
+          foreach (odd_sets[i]) if (odd_sets[i] == set) clash = 1;
+          foreach (pair_sets[i]) if (pair_sets[i] == set) clash = 1;
+          if (!clash) pair_sets.push_back(set);
+        end
+        for (int w = 0; w < 16; w++) begin
+          int set = pair_sets[w / 4];
+          bit [14:0] high = {11'($urandom), 4'(w)};
+          window_tag[w] = {high, 9'(set)};
+          write_tag(set, w % 4, {1'b1, 8'd0, high, 8'(w)});
+        end
+
+        // Step the bit that the compare must carry to or stop at. Each round
+        // gives every pattern to one window of each bank.
+        for (int round = 0; round < 62; round++) begin
+          int bit_index = 1 + round % 31;
+          wr_ready_percent = (round < 31) ? 100 : 60;
+          for (int w = 0; w < 16; w++) begin
+            bit [31:0] count = $urandom;
+            bit [31:0] threshold;
+            bit [31:0] ones = (32'd1 << bit_index) - 1;
+            case ((w / 2 + round) % 8)
+              0: begin
+                count = (count | ones) & ~(32'd1 << bit_index);
+                count[0] = $urandom_range(1);
+                threshold = count + 2;
+              end
+              1: begin
+                count = count & ~(32'd1 << bit_index) & ~32'd2;
+                threshold = count + 2 + (32'd1 << bit_index);
+              end
+              2: begin
+                count = count | (32'd1 << bit_index);
+                threshold = count & ~(32'd1 << bit_index);
+              end
+              3: begin
+                count = count & ~(32'd1 << bit_index);
+                threshold = count | (32'd1 << bit_index);
+              end
+              4: begin
+                count = (count | ones) & ~(32'd1 << bit_index);
+                threshold = count + 1;
+              end
+              5: begin
+                count = (count | ones) & ~(32'd1 << bit_index);
+                threshold = count + 3;
+              end
+              6: begin
+                count = 32'hFFFF_FFFF - 32'(bit_index % 3);
+                threshold = 32'(bit_index % 4);
+              end
+              default: threshold = count - 32'(bit_index % 3);
+            endcase
+            write_counter(w, threshold, count);
+          end
+
+          // Zero-length submessages take one word each, so a flit holds four
+          // pairs. The miss at the end shows when the carrier has passed.
+          words = {};
+          for (int w = 0; w < 16; w++) begin
+            put_sub(words, window_tag[w], 0, 1, good_offset(w, 0));
+            put_sub(words, window_tag[w], 0, 1, good_offset(w, 0));
+          end
+          put_sub(words, miss_tag(pick_set(1)), 0, 0, $urandom);
+          queue_carrier(words);
+          drain();
+          for (int w = 0; w < 16; w++) read_counter(w, value);
+        end
+
+        // Random counts, with one or both lanes of a pair flagged
+        for (int round = 0; round < 16; round++) begin
+          bit [31:0] half;
+          wr_ready_percent = (round % 2) ? 60 : 100;
+          for (int w = 0; w < 16; w++) begin
+            bit [31:0] count, threshold;
+            pick_count(count, threshold);
+            write_counter(w, threshold, count);
+          end
+          words = {};
+          for (int w = 0; w < 16; w++) begin
+            repeat (1 + $urandom_range(1)) begin
+              int flags = $urandom_range(5);
+              put_sub(words, window_tag[w], 0, flags != 5, good_offset(w, 0));
+              put_sub(words, window_tag[w], 0, flags != 4, good_offset(w, 0));
+            end
+          end
+          put_sub(words, miss_tag(pick_set(1)), 0, 0, $urandom);
+          queue_carrier(words);
+          drain();
+          for (int w = 0; w < 16; w++) read_counter_half(w, round % 2, half);
+        end
+        wr_ready_percent = 100;
+      end
+
       $display("[%0.3f ns] counters: misses and faults mixed with table writes", $realtime);
       wr_ready_percent = 80;
       for (int round = 0; round < 30; round++) begin
@@ -1325,10 +1595,41 @@ module nancy_dam_tb #(
       for (int s = 0; s < 6; s++) begin
         wr_stall = 1;
         wait_clk(10 + $urandom_range(30));
+        if (s % 2) read_status(status);
         wr_stall = 0;
         wait_clk($urandom_range(10));
       end
       wait_flits();
+
+      // Stall the east port a little later in each round after a table write
+      // is taken, so the write is held at each stage in turn until it is
+      // refused. Only reserved bits change, and the read-back shows whether
+      // the write took effect.
+      $display("[%0.3f ns] backpressure: table writes held by an east stall until refused", $realtime);
+      wr_ready_percent = 100;
+      cpl_ready_percent = 100;
+      for (int delay = 0; delay < 24; delay++) begin
+        int set = pick_set(delay % 2);
+        int way = delay % 2;
+        bit [15:0] addr = tag_addr(set, way);
+        for (int c = 0; c < 6; c++) begin
+          words = {};
+          for (int k = 0; k < 8; k++) put_good(words, k % 2, 16 + 8 * $urandom_range(2), 30);
+          queue_carrier(words);
+        end
+        wait_clk(10);
+        if (delay % 4 < 2) id = ahb_post(1, addr, 3'd2, tag_lanes(addr, {way_valid[set][way], 8'($urandom), way_high[set][way], 8'(way_window[set][way])}));
+        else id = ahb_post(1, 16'h2000 + 16'(8 * (delay % 16)), 3'd3, {window_entry[delay % 16][63:62], 8'($urandom), window_entry[delay % 16][53:0]});
+        while (!(dp.open && dp.kind == K_TABLE)) @(posedge hclk);
+        wait_clk(delay / 2);
+        wr_stall = 1;
+        ahb_wait(id, error, rdata);
+        wait_clk(5);
+        wr_stall = 0;
+        drain();
+        if (delay % 4 < 2) ahb_read(addr, 3'd2, rdata, error);
+        else ahb_read(16'h2000 + 16'(8 * (delay % 16)), 3'd3, rdata, error);
+      end
 
       $display("[%0.3f ns] backpressure: long north stall with a table write", $realtime);
       cpl_stall = 1;
@@ -1352,6 +1653,92 @@ module nancy_dam_tb #(
       ahb_idle_all();
       ahb_read(16'h2000 + 16'(8 * 3), 3'd3, rdata, error);
       if (error) fail("window read after the stall ended ERROR");
+
+      $display("[%0.3f ns] backpressure: skid register held with long payloads", $realtime);
+      wr_ready_percent = 100;
+      cpl_ready_percent = 100;
+      wr_low_runs = 1;
+      for (int c = 0; c < 40; c++) begin
+        words = {};
+        for (int f = 0; f < 4; f++) put_long_flit(words);
+        queue_carrier(words);
+      end
+
+      // Counter accesses that reach the counter stage while the port stalls
+      while (flitq.size() > 0) begin
+        int window = $urandom_range(15);
+        if (ahb_queue.size() == 0) begin
+          case ($urandom_range(2))
+            0: void'(ahb_post(1, 16'h2800 + 16'(8 * window), 3'd2, {32'($urandom), 32'($urandom_range(1000))}));
+            1: void'(ahb_post(1, 16'h2800 + 16'(8 * window), 3'd3, {32'($urandom_range(1000)), 32'($urandom_range(1000))}));
+            default: void'(ahb_post(0, 16'h2800 + 16'(8 * window), 3'd3, 0));
+          endcase
+        end
+        wait_clk(1 + $urandom_range(8));
+      end
+
+      // A new carrier cuts off an open submessage, which leaves as a fault in
+      // lane 0 beside a 49 to 56-byte submessage in lane 1. The write ahead
+      // of them holds the east port, so the pair waits in the skid register.
+      for (int c = 0; c < 16; c++) begin
+        words = {};
+        put_good(words, $urandom_range(1), 41 + $urandom_range(7), 50);
+        put_good(words, $urandom_range(1), 56, 50);
+        queue_carrier(words[0:7], 1, 0);
+        words = {};
+        put_good(words, $urandom_range(1), 49 + $urandom_range(7), 50);
+        for (int f = 0; f < 2; f++) put_long_flit(words);
+        queue_carrier(words);
+      end
+      wait_flits();
+      wr_low_runs = 0;
+
+      // A full event queue that the north port empties one event at a time,
+      // with pairs of misses waiting for room
+      $display("[%0.3f ns] backpressure: north port taking single events", $realtime);
+      cpl_ready_percent = 8;
+      for (int c = 0; c < 10; c++) begin
+        words = {};
+        for (int k = 0; k < 16; k++) put_sub(words, miss_tag(pick_set(k % 2)), 0, 0, $urandom);
+        queue_carrier(words);
+      end
+      wait_flits();
+      cpl_ready_percent = 100;
+
+      // Stop the north port with 13 to 16 events queued, then offer a pair of
+      // writes carrying one or two crossings at the start of a flit. The pair
+      // must leave exactly when its events fit in the 16 entries of the queue.
+      $display("[%0.3f ns] backpressure: crossings waiting for the last queue entries", $realtime);
+      begin
+        int        set_a = even_sets[0], set_b = odd_sets[0];
+        bit [23:0] tag_a = {way_high[set_a][0], 9'(set_a)};
+        bit [23:0] tag_b = {way_high[set_b][0], 9'(set_b)};
+        int        win_a = way_window[set_a][0], win_b = way_window[set_b][0];
+        for (int queued = 13; queued <= 16; queued++) begin
+          for (int crossings = 1; crossings <= 2; crossings++) begin
+            bit [31:0] count_a = $urandom, count_b = $urandom;
+            int        writes_before;
+            int        expected = (queued + crossings <= 16) ? 2 : 0;
+            write_counter(win_a, count_a + 1, count_a);
+            write_counter(win_b, count_b + 1, count_b);
+            cpl_stall = 1;
+            words = {};
+            for (int k = 0; k < queued; k++) put_sub(words, miss_tag(pick_set(k % 2)), 0, 0, $urandom);
+            while (words.size() % 8 != 0) put_sub(words, tag_a, 0, 0, good_offset(win_a, 0));
+            put_sub(words, tag_a, 8, 1, good_offset(win_a, 8));
+            put_sub(words, tag_b, 8, crossings == 2, good_offset(win_b, 8));
+            writes_before = writes_accepted;
+            queue_carrier(words);
+            wait_flits();
+            wait_clk(30);
+            if (writes_accepted - writes_before != expected)
+              fail($sformatf("%0d of the pair's writes accepted with %0d events queued and %0d more, expected %0d",
+                             writes_accepted - writes_before, queued, crossings, expected));
+            cpl_stall = 0;
+            drain();
+          end
+        end
+      end
 
       $display("[%0.3f ns] backpressure: both ports stalling at random", $realtime);
       wr_ready_percent = 40;
@@ -1452,6 +1839,27 @@ module nancy_dam_tb #(
         ahb_read(16'h2000 + 16'(8 * 5), 3'd3, rdata, error);
       end
 
+      // Raise table writes from well inside a reset to a few cycles after it
+      $display("[%0.3f ns] core reset: table writes raised around the end of a reset", $realtime);
+      for (int step = 0; step < 32; step++) begin
+        bit [31:0] count = $urandom;
+        fork
+          core_reset_pulse(10);
+          begin
+            wait (!rst_n);
+            #((2.0 + 0.4 * step) * clk_period);
+            if (step % 2) id = ahb_post(1, 16'h2800 + 16'(8 * win_w), 3'd2, {32'($urandom), count});
+            else id = ahb_post(1, 16'h2000 + 16'(8 * 9), 3'd3, {window_entry[9][63:54], 8'(count), window_entry[9][53:0]});
+            ahb_wait(id, error, rdata);
+          end
+        join
+        wait_clk(10);
+        ahb_read(16'h2800 + 16'(8 * win_w), 3'd3, rdata, error);
+        if (error) fail("counter read after a core reset ended ERROR");
+        ahb_read(16'h2000 + 16'(8 * 9), 3'd3, rdata, error);
+        if (error) fail("window read after a core reset ended ERROR");
+      end
+
       $display("[%0.3f ns] core reset: a table read while the core is held in reset", $realtime);
       fork
         core_reset_pulse(60);
@@ -1517,6 +1925,33 @@ module nancy_dam_tb #(
       for (int kind = 0; kind < 4; kind++)
         for (int when = 0; when < 12; when++) fabric_reset_at(when, kind);
 
+      // Hold an access in the core behind a north stall, reset the fabric
+      // side, and start another transfer at once. It must get its own answer.
+      $display("[%0.3f ns] fabric reset: access held in the core across a fabric reset", $realtime);
+      for (int r = 0; r < 4; r++) begin
+        int id, next_id;
+        cpl_stall = 1;
+        words = {};
+        for (int k = 0; k < 40; k++) put_sub(words, miss_tag(pick_set(k % 2)), 0, 0, $urandom);
+        queue_carrier(words);
+        wait_clk(60);
+        id = ahb_post(r % 2, 16'h2800 + 16'(8 * (2 + r)), 3'd3, {32'd0, 32'($urandom)});
+        while (!(dp.open && dp.kind == K_TABLE)) @(posedge hclk);
+        wait_clk(8 + 2 * r);
+        @(posedge hclk);
+        #(0.4 * hclk_period) hresetn = 0;
+        next_id = ahb_post(0, 16'h2000 + 16'(8 * (8 + r)), 3'd3, 0);
+        repeat (4) @(posedge hclk);
+        #(0.4 * hclk_period) hresetn = 1;
+        wait_clk(10 + 4 * r);
+        cpl_stall = 0;
+        ahb_wait(id, error, rdata);
+        ahb_wait(next_id, error, rdata);
+        if (error) fail("window read after a fabric reset ended ERROR");
+        wait_flits();
+        write_control(1);
+      end
+
       $display("[%0.3f ns] fabric reset: data phase of another slave", $realtime);
       for (int when = 0; when < 3; when++) begin
         int id = ahb_post(0, 16'h1234, 3'd2, 0, NONSEQ, 0);
@@ -1531,6 +1966,7 @@ module nancy_dam_tb #(
       $display("[%0.3f ns] fabric reset: IDLE, BUSY and bad transfers", $realtime);
       begin
         int ids[$];
+        bit [15:0] region_base[4] = '{16'h0040, 16'h2008, 16'h2808, 16'h3000};
         ids.push_back(ahb_post(0, 16'h3000, 3'd2, 0, IDLE));
         ids.push_back(ahb_post(0, 16'h2000, 3'd3, 0, BUSY));
         ids.push_back(ahb_post(1, 16'h2008, 3'd2, 64'hDEAD));
@@ -1543,6 +1979,34 @@ module nancy_dam_tb #(
         ids.push_back(ahb_post(0, 16'h3000, 3'd3, 0));
         foreach (ids[i]) ahb_wait(ids[i], error, rdata);
         ahb_read(16'h2008, 3'd3, rdata, error);
+
+        // Every misaligned byte offset in each region, both sizes
+        ids = {};
+        foreach (region_base[r]) begin
+          for (int offset = 1; offset < 8; offset++) begin
+            ids.push_back(ahb_post(offset % 2, region_base[r] + 16'(offset), 3'd3, {$urandom, $urandom}));
+            if (offset % 4 != 0) ids.push_back(ahb_post(!(offset % 2), region_base[r] + 16'(offset), 3'd2, {$urandom, $urandom}));
+          end
+          foreach (ids[i]) ahb_wait(ids[i], error, rdata);
+          ids = {};
+        end
+        ahb_read(16'h2008, 3'd3, rdata, error);
+        ahb_read(16'h2808, 3'd3, rdata, error);
+
+        // Control and status with one address bit flipped. Above bit 11 the
+        // flip lands in the tables, so only reads go there.
+        for (int b = 0; b < 16; b++) begin
+          bit [15:0] addr = 16'h3000 ^ (16'd1 << b);
+          ids.push_back(ahb_post(0, addr, 3'd3, 0));
+          ids.push_back(ahb_post(0, addr | 16'd4, 3'd2, 0));
+          if (b < 12) begin
+            ids.push_back(ahb_post(1, addr, 3'd3, {$urandom, $urandom}));
+            ids.push_back(ahb_post(1, addr | 16'd4, 3'd2, {$urandom, $urandom}));
+          end
+          foreach (ids[i]) ahb_wait(ids[i], error, rdata);
+          ids = {};
+        end
+        write_control(1);
       end
 
       $display("[%0.3f ns] fabric reset: receive enable off and on", $realtime);
@@ -1564,10 +2028,137 @@ module nancy_dam_tb #(
         end
         wait_clk(150);
         if (flitq.size() == 0) fail("carrier port kept taking carriers with receive enable clear");
+        if (!at_boundary) fail("carrier port stopped inside a carrier when receive enable was cleared");
         write_control(1);
         wait_flits();
       end
       drain();
+    endtask
+
+    // Fill all four ways of a set with valid entries
+    task load_full_set(int set, bit [7:0] windows[4]);
+      for (int w = 0; w < 4; w++) way_high[set][w] = '1;
+      for (int w = 0; w < 4; w++) begin
+        way_high[set][w] = fresh_high(set);
+        way_valid[set][w] = 1;
+        way_window[set][w] = windows[w];
+        write_tag(set, w, {1'b1, 8'($urandom), way_high[set][w], windows[w]});
+      end
+    endtask
+
+    task check_tag_entries();
+      bit [31:0] entry;
+      foreach (even_sets[i]) for (int w = 0; w < 4; w++) read_tag(even_sets[i], w, entry);
+      foreach (odd_sets[i]) for (int w = 0; w < 4; w++) read_tag(odd_sets[i], w, entry);
+    endtask
+
+    task check_counter_entries();
+      bit [63:0] value;
+      bit [31:0] half;
+      for (int w = 0; w < 256; w++) begin
+        read_counter(w, value);
+        read_counter_half(w, w % 2, half);
+        read_counter_half(w, !(w % 2), half);
+      end
+    endtask
+
+    // Hits to every way of both banks, with some misses
+    task send_way_traffic(int carriers);
+      bit [63:0] words[$];
+      for (int c = 0; c < carriers; c++) begin
+        words = {};
+        for (int k = 0; k < 8; k++) begin
+          int set = pick_set($urandom_range(1));
+          int way = $urandom_range(3);
+          int len = 8 * $urandom_range(3);
+          if ($urandom_range(7) == 0) put_sub(words, miss_tag(set), len, 1, $urandom);
+          else put_sub(words, {way_high[set][way], 9'(set)}, len, $urandom_range(1), good_offset(way_window[set][way], len));
+        end
+        queue_carrier(words);
+      end
+      drain();
+    endtask
+
+    task test_tables();
+      bit [7:0] even_windows[4], odd_windows[4];
+      bit [7:0] used[int];
+      gap_percent = 0;
+
+      $display("[%0.3f ns] tables: every window and counter entry", $realtime);
+      for (int w = 0; w < 256; w++) begin
+        bit [32:0] base = {1'($urandom), 32'($urandom)};
+        bit valid = $urandom_range(15) != 0;
+        bit perm = $urandom_range(15) != 0;
+        window_entry[w] = {valid, perm, 8'($urandom), 21'($urandom_range(1, 4)), base};
+        write_window(w, window_entry[w]);
+        write_counter(w, $urandom, $urandom);
+      end
+      check_counter_entries();
+
+      // Give every other set of a bank the complement of the window indices
+      // of the set before, so every bit of every way is seen at both values
+      $display("[%0.3f ns] tables: all four ways of both banks", $realtime);
+      even_sets = {};
+      odd_sets = {};
+      while (even_sets.size() < 6) begin
+        int s = 2 * $urandom_range(255);
+        if (!used.exists(s)) begin used[s] = 1; even_sets.push_back(s); end
+      end
+      while (odd_sets.size() < 6) begin
+        int s = 2 * $urandom_range(255) + 1;
+        if (!used.exists(s)) begin used[s] = 1; odd_sets.push_back(s); end
+      end
+      for (int i = 0; i < 6; i++) begin
+        for (int w = 0; w < 4; w++) begin
+          even_windows[w] = (i % 2) ? ~even_windows[w] : 8'($urandom);
+          odd_windows[w] = (i % 2) ? ~odd_windows[w] : 8'($urandom);
+        end
+        load_full_set(even_sets[i], even_windows);
+        load_full_set(odd_sets[i], odd_windows);
+      end
+      check_tag_entries();
+
+      $display("[%0.3f ns] tables: hits to every way", $realtime);
+      send_way_traffic(30);
+      wr_ready_percent = 70;
+      send_way_traffic(30);
+      check_counter_entries();
+
+      $display("[%0.3f ns] tables: ways rewritten with other windows", $realtime);
+      for (int i = 0; i < 6; i++) begin
+        for (int w = 0; w < 4; w++) begin
+          even_windows[w] = ~8'(way_window[even_sets[i]][w]);
+          odd_windows[w] = ~8'(way_window[odd_sets[i]][w]);
+        end
+        load_full_set(even_sets[i], even_windows);
+        load_full_set(odd_sets[i], odd_windows);
+      end
+      check_tag_entries();
+      wr_ready_percent = 100;
+      send_way_traffic(30);
+      check_counter_entries();
+
+      // Flagged traffic to one window while the skid register holds, with
+      // reads of that counter and of the window 32 away from it
+      $display("[%0.3f ns] tables: counter reads beside a held skid register", $realtime);
+      wr_low_runs = 1;
+      for (int round = 0; round < 8; round++) begin
+        int set = pick_set(round % 2);
+        int way = $urandom_range(3);
+        int window = way_window[set][way];
+        bit [63:0] words[$];
+        for (int c = 0; c < 10; c++) begin
+          words = {};
+          for (int k = 0; k < 6; k++) put_sub(words, {way_high[set][way], 9'(set)}, 8 * $urandom_range(1, 2), 1, good_offset(window, 24));
+          queue_carrier(words);
+        end
+        while (flitq.size() > 0) begin
+          if (ahb_queue.size() == 0) void'(ahb_post(0, 16'h2800 + 16'(8 * (window ^ (($urandom_range(3) != 0) ? 32 : 0))), 3'd3, 0));
+          wait_clk(1 + $urandom_range(3));
+        end
+        drain();
+      end
+      wr_low_runs = 0;
     endtask
 
     task test_random();
@@ -1655,6 +2246,7 @@ module nancy_dam_tb #(
       "core_reset":    run.test_core_reset();
       "fabric_reset":  run.test_fabric_reset();
       "random":        run.test_random();
+      "tables":        run.test_tables();
       default:         fail({"unknown test ", test_name});
     endcase
 

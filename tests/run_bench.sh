@@ -17,6 +17,7 @@ runs=(
   "+test=backpressure"
   "+test=core_reset"
   "+test=fabric_reset"
+  "+test=tables"
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
