@@ -22,19 +22,18 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 
 # M8 across the rows
-# Each M8 strap lies centred on a rail of its own net (the offset is to the
-# centre line), and is narrow enough that the stacks of the opposite net's
-# rails, one row away, pass beside it. The M2 to M8 rule adds no vias here,
-# but without it the grid generator counts the rails under a strap as cut off.
+# Each M8 strap lies between two rails (the offset is to its centre line), so
+# every rail keeps its own stacks to M9 and they pass beside the strap. A
+# strap centred on a rail took that rail's stacks away, and the grid joined
+# the rail to it by a single two-cut via.
 set row_height [expr {$rail_pitch / 2.0}]
-set core_m8_spacing [expr {$core_m8_rows * $row_height - $core_m8_width}]
+set core_m8_spacing [expr {$mesh_pitch / 2.0 - $core_m8_width}]
 add_pdn_stripe -grid core -layer M8 -width $core_m8_width -spacing $core_m8_spacing -pitch $mesh_pitch \
-  -offset [expr {8 * $row_height}]
+  -offset [expr {8.5 * $row_height}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $mesh_pitch \
   -offset [expr {$mesh_pitch / 4.0}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M2 M8} -max_columns 2 -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grids
@@ -48,7 +47,9 @@ add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_st
 add_pdn_stripe -grid macros -layer M8 -width $m8_width -spacing $m8_spacing -pitch $macro_m8_pitch \
   -offset [expr {$macro_m8_pitch / 4.0}]
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The stacks from M5 to M8 keep to seven rows of cuts, because their M6 pads
+# may be at most 0.64 um tall (rule M6.W.2) and the M8 straps are 1.2 um.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen

@@ -73,11 +73,10 @@ set south_centre_pins {clk rst_n}
 set rail_width 0.018
 set rail_pitch 0.54
 set m8_width 1.2
-set core_m8_width 0.288
-set core_m8_rows 15
+set core_m8_width 0.1
 set macro_m8_pitch 8.64
 set m9_width 1.2
-set mesh_pitch 8.64
+set mesh_pitch 6.48
 set macro_strap_width 0.504
 set macro_strap_pitch 4.32
 
@@ -100,10 +99,12 @@ set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
 # Timing repair
-# The hold margin leaves room for routing, and the fakeram inputs need 50 ps
-# of hold of their own at every corner.
+# Sign-off read hold at FF 5 ps worse than the flow's own extraction, so hold
+# is repaired to 10 ps. Hold repair may add buffers up to 40% of the cell
+# count, because the carrier inputs and the scan paths between neighbouring
+# flops take about 9,000.
 set setup_margin 20
-set hold_margin 5
+set hold_margin 10
 set hold_buffer_percent 40
 
 # Routing and fill
@@ -115,7 +116,7 @@ set fill_masters {}
 foreach vt {L SL R} { lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
 set extraction_rules $platform_dir/rcx_patterns.rules
 
-# Options of the layout tool in use
+# Read the layout tool's own options
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
 # Read the kit and a saved stage

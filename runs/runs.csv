@@ -4,3 +4,7 @@ run,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold,overflow,drc
 002-power-grid,2026-12-22,power grid,2,32356,8909.5,,,,,
 003-first-placement,2026-12-22,detailed placement rev A,2,35340,10008.5,75.65,0,not timed,0.0999,not routed
 003-first-placement,2026-12-22,detailed placement rev B,2,35340,10008.5,75.65,0,not timed,,not routed
+004-clock-trees-and-routing,2026-12-22,routed rev A,2,47955,11173.5,84.5,0,+6.3 FF,0,0
+005-core-mesh,2026-12-22,power grid rev A,2,,,,,,,0
+006-signoff-reva-revb,2026-12-22,sign-off rev A,2,50088,11360.2,92.4,0,+5.0 FF,0,0
+006-signoff-reva-revb,2026-12-22,sign-off rev B,2,48887,11252.8,86.6,0,+5.6 FF,0,0

@@ -41,7 +41,8 @@ done
 step "flow" make ci-flow
 step "floorplan check" make check-floorplan
 step "floorplan check rejects a pin on the wrong edge" make test-check-floorplan
-step "pin comparison rejects a moved pin" make test-compare-pins
+step "pins of revision B against revision A" python3 scripts/compare_pins.py build/reva/6_place.def build/revb/6_place.def
+step "pin comparison rejects a moved pin" bash tests/cases/compare_pins_moved/run.sh build/reva/6_place.def build/revb/6_place.def
 
 # Netlist checks on the placed revisions
 step "scan shift through every chain" make scan-sim

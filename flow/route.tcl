@@ -1,0 +1,53 @@
+# Nancy-DAM routing
+
+source flow/settings.tcl
+set_thread_count $flow_threads
+set ::clock_tree_built 1
+load_corners $::env(STAGE_DIR)/7_cts.odb
+set_routing_layers -signal $route_layers
+
+# Route globally
+global_route -congestion_report_file $::env(STAGE_DIR)/8_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/8_congestion_repaired.rpt
+
+# Route in detail
+# Another call goes on from the wires of the last one, so the router is
+# called again while markers are left.
+lassign [split $route_layers -] bottom_layer top_layer
+proc route_markers {report} {
+  set text [open $report]
+  set count [regexp -all -line {^violation type} [read $text]]
+  close $text
+  return $count
+}
+detailed_route -output_drc $::env(STAGE_DIR)/8_route_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+for {set round 1} {$round <= 2 && [route_markers $::env(STAGE_DIR)/8_route_drc.rpt] > 0} {incr round} {
+  puts "route markers left: [route_markers $::env(STAGE_DIR)/8_route_drc.rpt]"
+  detailed_route -output_drc $::env(STAGE_DIR)/8_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+}
+puts "route markers: [route_markers $::env(STAGE_DIR)/8_route_drc.rpt]"
+
+# Check antennas, and repair them if the rules find any
+set antenna_count [check_antennas -report_file $::env(STAGE_DIR)/8_antenna.rpt]
+puts "antenna violations: $antenna_count"
+if {$antenna_count > 0} {
+  repair_antennas {} -jumper_only
+  detailed_route -output_drc $::env(STAGE_DIR)/8_route_drc.rpt
+  set antenna_count [check_antennas -report_file $::env(STAGE_DIR)/8_antenna.rpt]
+  puts "antenna violations after repair: $antenna_count"
+}
+
+save_stage 8_route

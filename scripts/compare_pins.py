@@ -1,0 +1,123 @@
+#!/usr/bin/env python3
+"""Nancy-DAM pin comparison"""
+import argparse
+import re
+import sys
+
+EDGE_TOLERANCE = 0.1
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_pins(path):
+    """Die box in um, and each signal pin's layer, shape and place in DEF units."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"compare_pins: no PINS section in {path}")
+    pins = {}
+    for block in section.group(1).split("\n    - ")[1:]:
+        name = unescape(block.split()[0])
+        if "+ SPECIAL" in block:
+            continue
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", block)
+        if not layer or not place:
+            sys.exit(f"compare_pins: pin {name} in {path} has no layer or place")
+        pins[name] = {
+            "layer": layer.group(1),
+            "shape": tuple(int(v) for v in layer.groups()[1:]),
+            "x": int(place.group(1)) / units,
+            "y": int(place.group(2)) / units,
+            "orient": place.group(3),
+        }
+    return die, pins
+
+
+def edge_of(pin, die):
+    lx, ly, ux, uy = die
+    if pin["x"] <= lx + EDGE_TOLERANCE:
+        return "west"
+    if pin["x"] >= ux - EDGE_TOLERANCE:
+        return "east"
+    if pin["y"] <= ly + EDGE_TOLERANCE:
+        return "south"
+    if pin["y"] >= uy - EDGE_TOLERANCE:
+        return "north"
+    return "inside"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare revision B's pins with revision A's")
+    parser.add_argument("reference", help="revision A's DEF")
+    parser.add_argument("candidate", help="revision B's DEF")
+    arguments = parser.parse_args()
+
+    print(f"pin comparison: {arguments.candidate} against {arguments.reference}")
+    die_a, pins_a = read_pins(arguments.reference)
+    die_b, pins_b = read_pins(arguments.candidate)
+    failures = 0
+
+    def expect(condition, what, details=()):
+        nonlocal failures
+        print(("pass  " if condition else "FAIL  ") + what)
+        for line in list(details)[:8]:
+            print("      " + line)
+        if not condition:
+            failures += 1
+
+    # Same ports
+    missing = sorted(set(pins_a) - set(pins_b))
+    extra = sorted(set(pins_b) - set(pins_a))
+    expect(not missing and not extra, f"both revisions have the same {len(pins_a)} signal pins",
+           [f"missing in B: {name}" for name in missing] + [f"only in B: {name}" for name in extra])
+    common = sorted(set(pins_a) & set(pins_b))
+
+    # Each pin stays on its edge
+    edges = {name: edge_of(pins_a[name], die_a) for name in common}
+    moved_edge = [f"{name}: {edges[name]} in A, {edge_of(pins_b[name], die_b)} in B"
+                  for name in common if edge_of(pins_b[name], die_b) != edges[name]]
+    expect(not moved_edge, "every pin stays on its edge", moved_edge)
+    counts = {edge: sum(1 for e in edges.values() if e == edge) for edge in ("west", "east", "south", "north")}
+    print("      pins by edge: " + ", ".join(f"{edge} {count}" for edge, count in counts.items()))
+
+    # West, east and south pins keep place, layer and shape
+    for edge in ("west", "east", "south"):
+        changed = []
+        for name in common:
+            if edges[name] != edge:
+                continue
+            a, b = pins_a[name], pins_b[name]
+            if (a["x"], a["y"]) != (b["x"], b["y"]):
+                changed.append(f"{name}: ({a['x']:.3f}, {a['y']:.3f}) in A, ({b['x']:.3f}, {b['y']:.3f}) in B")
+            elif a["layer"] != b["layer"] or a["shape"] != b["shape"] or a["orient"] != b["orient"]:
+                changed.append(f"{name}: {a['layer']} {a['shape']} in A, {b['layer']} {b['shape']} in B")
+        expect(not changed, f"{counts[edge]} {edge} pins keep their place, layer and shape", changed)
+
+    # North pins keep their order and x positions on the lower edge
+    north = [name for name in common if edges[name] == "north"]
+    order_a = [name for name in sorted(north, key=lambda n: (pins_a[n]["x"], n))]
+    order_b = [name for name in sorted(north, key=lambda n: (pins_b[n]["x"], n))]
+    expect(order_a == order_b, f"{len(north)} north pins keep their order",
+           [f"position {i}: {a} in A, {b} in B" for i, (a, b) in enumerate(zip(order_a, order_b)) if a != b])
+    shifted = [f"{name}: x {pins_a[name]['x']:.3f} in A, {pins_b[name]['x']:.3f} in B"
+               for name in north if pins_a[name]["x"] != pins_b[name]["x"]]
+    expect(not shifted, "north pins keep their x positions", shifted)
+    off_edge = [f"{name}: y {pins_b[name]['y']:.3f}, die top {die_b[3]:.3f}"
+                for name in north if abs(pins_b[name]["y"] - die_b[3]) > EDGE_TOLERANCE]
+    expect(not off_edge, f"north pins lie on revision B's north edge at {die_b[3]:.3f} um", off_edge)
+    relayered = [f"{name}: {pins_a[name]['layer']} in A, {pins_b[name]['layer']} in B"
+                 for name in north if pins_a[name]["layer"] != pins_b[name]["layer"]]
+    expect(not relayered, "north pins keep their layers", relayered)
+
+    print(f"pin comparison: {failures} failed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
