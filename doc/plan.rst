@@ -332,8 +332,8 @@ Sizes
 The die is derived from the synthesized area, not from an estimate. The
 floorplan stage sums the netlist's cells and macros, sizes revision A's core
 for 41% utilization with a width of 1.7 times the height, and adds a 2.16 um
-margin on each side for the pins and the grid's edge. With the first full
-netlist (run 003):
+margin on each side for the pins and the grid's edge. With the netlist of
+run 006:
 
 .. list-table::
    :header-rows: 1
@@ -351,11 +351,11 @@ netlist (run 003):
      - 422
      - 371
    * - Core (um)
-     - 196.5 x 113.9
-     - 196.5 x 100.2
+     - 196.8 x 113.9
+     - 196.8 x 100.2
    * - Die (um)
-     - 200.8 x 118.3
-     - 200.8 x 104.5
+     - 201.2 x 118.3
+     - 201.2 x 104.5
    * - Synthesized cells and macros over the core
      - 41.0%
      - 46.7%
@@ -393,10 +393,12 @@ Power grid
 ~~~~~~~~~~
 
 Signals route on M1 to M7 and power on M8 and M9. The cell rows have M1 and
-M2 rails, joined to M9 straps at an 8.64 um pitch by via stacks at most two
-cuts wide, so that signal tracks under a strap stay free. Each macro gets a
-macro grid (M5 straps on its M4 supply pins, joined through M8 to M9). The
-block's supply pins are the M9 straps. Static IR drop is held to 2% per rail
+M2 rails, joined to M9 straps at a 6.48 um pitch by via stacks at most two
+cuts wide, so that signal tracks under a strap stay free. M8 straps, 0.1 um
+wide, run between two rails at the same pitch and join the M9 straps where
+they cross, so that every rail keeps its own stacks (run 005). Each macro
+gets a macro grid (M5 straps on its M4 supply pins, joined through M8 to M9).
+The block's supply pins are the M9 straps. Static IR drop is held to 2% per rail
 with 3 mW for each 256x32 macro and 4 mW for each 128x64 macro.
 
 Clocks
