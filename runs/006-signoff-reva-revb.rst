@@ -14,7 +14,7 @@ signed off twice on the same layouts. In the first pair, revision A ended
 ``SIGNOFF OPEN`` with the mutants open (22 of 30 caught). The testbench
 changed before revision B's run, which caught 28 of 30 and failed only on
 the pending row that no longer applied. With that row removed, the second
-pair ended REVB_VERDICT.
+pair ended ``SIGNOFF PASS`` for both revisions (revision B: 29 passed, record included).
 
 Results
 -------
@@ -60,7 +60,7 @@ Results
      - 90.3 mW (79.3 mW in the macros)
    * - Verdict of the second pair
      - ``SIGNOFF PASS``
-     - REVB_OPEN
+     - ``SIGNOFF PASS``
 
 The second run of revision A closes with::
 
