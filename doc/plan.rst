@@ -392,7 +392,9 @@ move down with the edge. Pins are placed by edge and in bit order.
 Power grid
 ~~~~~~~~~~
 
-Signals route on M1 to M7 and power on M8 and M9. The cell rows have M1 and
+Signals may use M1 to M7 and power uses M8 and M9. The router runs signal
+wires on M2 to M7 and uses M1 only to reach pins, because wires on M1 left
+opens at pins that share a net (run 004). The cell rows have M1 and
 M2 rails, joined to M9 straps at a 6.48 um pitch by via stacks at most two
 cuts wide, so that signal tracks under a strap stay free. M8 straps, 0.1 um
 wide, run between two rails at the same pitch and join the M9 straps where
