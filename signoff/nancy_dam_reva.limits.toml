@@ -104,3 +104,9 @@ min = 2000
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 9
+
+# Outline at RTL freeze: 201.15 x 118.26 um, 1.7 times as wide as high, for
+# 41% starting utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 23800

@@ -104,3 +104,9 @@ min = 2000
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 9
+
+# Outline at RTL freeze: revision A's width, and at most 88% of its height
+# (118.26 um), since the completion-event engine takes the top 12%.
+[[goal]]
+figure = "die_area_um2"
+max = 20933
