@@ -61,13 +61,15 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M1-M7
 
 # Record the sizes for later stages
-set strip_rows [expr {int(round($revb_cut * $rows))}]
+# The strip is 12% of the die height, rounded up to whole rows.
+set strip_rows [expr {int(ceil($revb_cut * $die_height / $row_height - 1e-6))}]
 set out [open $::env(STAGE_DIR)/floorplan.txt w]
 puts $out "cell_area $cell_area"
 puts $out "macro_area $macro_area"
 puts $out "rows $rows"
 puts $out "strip_rows $strip_rows"
 puts $out "row_height $row_height"
+puts $out "die_height $die_height"
 close $out
 
 save_stage 1_floorplan

@@ -13,8 +13,8 @@ set core_ux [expr {double([$core xMax]) / $dbu}]
 set core_uy [expr {double([$core yMax]) / $dbu}]
 
 # Count the south-west pins
-# Pins sit on every other track of two vertical layers, so the gap needs
-# 1 / (2 * 0.048) + 1 / (2 * 0.064) = 18.2 pins per um.
+# The pin order puts them on every other track of M5 and of M7, so the gap
+# needs 1 / (2 * 0.048) + 1 / (2 * 0.064) = 18.2 pins per um.
 set south_west_count 0
 foreach bterm [$block getBTerms] {
   regsub {\[.*} [$bterm getName] {} base

@@ -14,120 +14,81 @@ set core [$block getCoreArea]
 set core_ly [expr {double([$core yMin]) / $dbu}]
 set core_uy [expr {double([$core yMax]) / $dbu}]
 
-# Track positions of a layer, in um, from lo to hi
-proc track_slots {layer step lo hi} {
-  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+# Read the pin order
+# Each entry is {edge port layer position}, position in um along the edge.
+proc read_pin_order {path} {
+  set entries {}
+  set text [open $path]
+  foreach line [split [read $text] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 7} { error "pin order: cannot read '$line'" }
+    lassign $line edge port first last layer pitch start
+    if {$first eq "-"} {
+      lappend entries [list $edge $port $layer $start]
+      continue
+    }
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      lappend entries [list $edge "$port\[$bit\]" $layer [expr {$start + ($bit - $first) * $pitch}]]
+    }
+  }
+  close $text
+  return $entries
+}
+
+# Check that a position lies on a track of its layer
+proc on_track {layer position} {
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  if {[[[[ord::get_db] getTech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+  if {[$tech_layer getDirection] eq "HORIZONTAL"} {
     set coords [$grid getGridY]
   } else {
     set coords [$grid getGridX]
   }
-  set slots {}
-  set count 0
-  foreach coord $coords {
-    set um [expr {double($coord) / $dbu}]
-    if {$um < $lo || $um > $hi} continue
-    if {$count % $step == 0} { lappend slots [list $um $layer] }
-    incr count
-  }
-  return $slots
-}
-
-# Ports of the given names, in declaration order and bit order
-proc ports_in_order {names} {
-  set ports {}
-  foreach name $names {
-    set bits {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      set port [$bterm getName]
-      if {$port eq $name} { lappend bits [list -1 $port] }
-      if {[regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\\d+)\\\]$" $port -> bit]} { lappend bits [list $bit $port] }
-    }
-    foreach bit [lsort -integer -index 0 $bits] { lappend ports [lindex $bit 1] }
-  }
-  return $ports
-}
-
-# Place ports on merged slots of two layers, centred on a point of the edge
-proc place_on_edge {ports edge layers step centre lo_limit hi_limit} {
-  set total [llength $ports]
-  set half 0.5
-  while {1} {
-    set lo [expr {$centre - $half}]
-    set hi [expr {$centre + $half}]
-    set slots {}
-    foreach layer $layers { lappend slots {*}[track_slots $layer $step $lo $hi] }
-    if {[llength $slots] >= $total} break
-    set half [expr {$half + 0.5}]
-  }
-  if {$lo < $lo_limit || $hi > $hi_limit} {
-    error [format "%d pins on the %s edge need %.2f to %.2f um, outside %.2f to %.2f um" \
-      $total $edge $lo $hi $lo_limit $hi_limit]
-  }
-  set slots [lrange [lsort -real -index 0 $slots] 0 [expr {$total - 1}]]
-  set die [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach port $ports slot $slots {
-    lassign $slot coord layer
-    switch $edge {
-      west  { set location [list 0 $coord] }
-      east  { set location [list [expr {double([$die xMax]) / $dbu}] $coord] }
-      south { set location [list $coord 0] }
-      north { set location [list $coord [expr {double([$die yMax]) / $dbu}]] }
-    }
-    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
-  }
-  puts [format "%s edge: %d pins from %.2f to %.2f um" $edge $total [lindex $slots 0 0] [lindex $slots end 0]]
+  return [expr {[lsearch -exact -integer -sorted $coords [expr {int(round($position * $dbu))}]] >= 0}]
 }
 
 # Band for the west and east pins
-# Revision B's core is the lower 88% of this one, and the side pins must stay in it.
-set revb_top [expr {$core_ly + ($core_uy - $core_ly) * (1.0 - $revb_cut)}]
-set side_centre [expr {($core_ly + $revb_top) / 2.0}]
+# Revision B's core is the rows below the strip, and the side pins must stay in it.
+set floorplan_text [open $::env(STAGE_DIR)/floorplan.txt]
+array set floorplan [concat {*}[split [read $floorplan_text] "\n"]]
+close $floorplan_text
+set revb_top [expr {$core_uy - $floorplan(strip_rows) * $floorplan(row_height)}]
 
-# Carrier port, west
-set west [ports_in_order {car_valid car_ready car_sop car_eop car_bytes car_data}]
-place_on_edge $west west $edge_layers_horizontal $pin_track_step $side_centre $core_ly $revb_top
-
-# Write-request port, east
-set east [ports_in_order {wr_valid wr_ready wr_mask wr_addr wr_data}]
-place_on_edge $east east $edge_layers_horizontal $pin_track_step $side_centre $core_ly $revb_top
-
-# Completion port, north
-set north [ports_in_order {cpl_valid cpl_ready cpl_event}]
-place_on_edge $north north $edge_layers_vertical $north_track_step [expr {$die_ux / 2.0}] 0 $die_ux
-
-# Gaps of the macro row
-# The clock gap is the widest gap between two pairs.
-set macros [lsort -real -index 1 [lmap inst [$block getInsts] {
+# Gaps of the macro row, with their halo
+set macros [lsort -real -index 0 [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  list [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+  list [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box xMax]) / $dbu + $macro_halo}]
 }]]
-set row_lx [lindex $macros 0 1]
-set row_ux [lindex $macros end 2]
-set clock_gap {}
-set widest 0.0
-for {set i 0} {$i < [llength $macros] - 1} {incr i} {
-  lassign [lindex $macros $i] orient lx ux
-  set next_lx [lindex $macros [expr {$i + 1}] 1]
-  if {$orient eq "R0" && $next_lx - $ux > $widest} {
-    set widest [expr {$next_lx - $ux}]
-    set clock_gap [list $ux $next_lx]
+
+# Place every pin of the order
+set placed_count 0
+foreach entry [read_pin_order flow/pin_order.txt] {
+  lassign $entry edge port layer position
+  if {[$block findBTerm $port] eq "NULL"} { error "pin order names $port, which is no port" }
+  if {![on_track $layer $position]} { error "$port at $position um is off the $layer tracks" }
+  switch $edge {
+    west  { set location [list 0 $position] }
+    east  { set location [list $die_ux $position] }
+    north { set location [list $position $die_uy] }
+    south { set location [list $position 0] }
+    default { error "$port has no edge $edge" }
   }
+  if {$edge in {west east} && ($position < $core_ly || $position > $revb_top)} {
+    error [format "%s at %.3f um lies outside revision B's core (%.3f to %.3f um)" $port $position $core_ly $revb_top]
+  }
+  if {$edge eq "south"} {
+    foreach macro $macros {
+      lassign $macro lx ux
+      if {$position > $lx && $position < $ux} { error "$port at $position um lies under a macro or its halo" }
+    }
+  }
+  place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+  incr placed_count
 }
-
-# AHB-Lite, fabric clock and scan, south-west gap
-set core_lx [expr {double([$core xMin]) / $dbu}]
-set south_west [ports_in_order $south_west_gap_pins]
-place_on_edge $south_west south $edge_layers_vertical $pin_track_step \
-  [expr {($core_lx + $row_lx) / 2.0}] [expr {$core_lx}] [expr {$row_lx - $macro_halo}]
-
-# Core clock and reset, below the centre of the macro row
-lassign $clock_gap gap_lx gap_ux
-place_on_edge [ports_in_order $south_centre_pins] south $edge_layers_vertical $pin_track_step \
-  [expr {($gap_lx + $gap_ux) / 2.0}] $gap_lx $gap_ux
+puts "placed $placed_count pins from the pin order"
 
 # Check that every port is placed
 foreach bterm [$block getBTerms] {

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
 """Nancy-DAM floorplan check"""
 import argparse
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pin_order import expected_place, read_pin_order  # noqa: E402
+
 ASPECT = 1.7
-TARGET = {"A": 41.0, "B": 41.0 / 0.88}
+TARGET = 41.0
+REVB_CUT = 0.12
 PLANNED_TOLERANCE = 0.3
 REPAIR_ALLOWANCE = 3.0
 SCAN_GROWTH_UM2 = 1.35 * 0.27 - 1.08 * 0.27
@@ -13,10 +18,10 @@ MACRO_HALO = 1.08
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 MACRO_ORDER = ["fakeram7_256x32"] * 8 + ["fakeram7_128x64"] * 2 + ["fakeregfile_128x64"] * 2
 EDGES = {
-    "west": (re.compile(r"car_"), {"M4", "M6"}),
-    "east": (re.compile(r"wr_"), {"M4", "M6"}),
-    "north": (re.compile(r"cpl_"), {"M5", "M7"}),
-    "south": (re.compile(r"(h[a-z]+|clk|rst_n|scan_|test_mode)"), {"M5", "M7"}),
+    "west": re.compile(r"car_"),
+    "east": re.compile(r"wr_"),
+    "north": re.compile(r"cpl_"),
+    "south": re.compile(r"(h[a-z]+|clk|rst_n|scan_|test_mode)"),
 }
 SOUTH_WEST = re.compile(r"(hsel|haddr|htrans|hwrite|hsize|hready|hwdata|hrdata|hreadyout|hresp|scan_|test_mode)")
 
@@ -64,7 +69,8 @@ class Design:
         self.nets = {}
         section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
         for match in re.finditer(r"- (\S+)(.*?);", section, re.S):
-            members = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+            # Connections come first; a routed net's wires follow its first "+".
+            members = re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+", 1)[0])
             self.nets[unescape(match.group(1))] = [(unescape(a), b) for a, b in members]
         self.net_of = {}
         for net, members in self.nets.items():
@@ -111,8 +117,9 @@ def cell_sizes(lef_files):
 
 
 def clock_root(design, inst):
-    for _ in range(16):
-        net = design.net_of.get((inst, "CLK"))
+    """The clock port behind a clock pin, through clock gates and tree buffers."""
+    net = design.net_of.get((inst, "CLK"))
+    for _ in range(32):
         if net is None:
             return None
         members = design.nets[net]
@@ -123,12 +130,7 @@ def clock_root(design, inst):
         if len(drivers) != 1:
             return None
         inst = drivers[0]
-        if (inst, "CLK") not in design.net_of and (inst, "A") in design.net_of:
-            net = design.net_of[(inst, "A")]
-            for member, pin in design.nets[net]:
-                if member == "PIN":
-                    return pin
-            return None
+        net = design.net_of.get((inst, "CLK"), design.net_of.get((inst, "A")))
     return None
 
 
@@ -173,9 +175,10 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--pin-order", default="flow/pin_order.txt")
+    parser.add_argument("--stage", choices=["6_place", "final"], default="6_place")
     arguments = parser.parse_args()
 
-    import os
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
     print(f"floorplan check: revision {arguments.revision}, {arguments.def_file}")
     design = Design(arguments.def_file)
@@ -194,9 +197,18 @@ def main():
         check.expect(abs(core_uy - core_ly - a_core_height) < 0.01, f"core is {plan['rows']:.0f} rows high")
     else:
         check.expect(abs(core_uy - core_ly - (a_core_height - strip)) < 0.01,
-                     f"core is revision A's less {plan['strip_rows']:.0f} rows ({strip / a_core_height:.1%})")
+                     f"core is revision A's less {plan['strip_rows']:.0f} rows ({strip:.2f} um)")
+        check.expect(strip >= REVB_CUT * plan["die_height"] - 1e-6,
+                     f"the strip of {strip:.2f} um is at least {REVB_CUT:.0%} of revision A's die height "
+                     f"({REVB_CUT * plan['die_height']:.2f} um)")
+        height = die_uy - die_ly
+        check.expect(height <= (1.0 - REVB_CUT) * plan["die_height"] + 1e-6,
+                     f"die height {height:.3f} um is at most {1.0 - REVB_CUT:.0%} of revision A's "
+                     f"{plan['die_height']:.3f} um ({height / plan['die_height']:.2%})")
     planned = 100.0 * (plan["cell_area"] + plan["macro_area"]) / core_area
-    target = TARGET[arguments.revision]
+    target = TARGET
+    if arguments.revision == "B":
+        target = TARGET * a_core_height / (a_core_height - strip)
     check.expect(abs(planned - target) <= PLANNED_TOLERANCE,
                  f"synthesized cells and macros fill {planned:.2f}% of the core (target {target:.1f}%)")
 
@@ -206,6 +218,8 @@ def main():
     macro_area = 0.0
     scan_flops = 0
     for name, (master, location) in design.components.items():
+        if master.startswith("FILLER"):
+            continue
         if master in sizes:
             cell_area += sizes[master]
             scan_flops += master.startswith("SDFH")
@@ -214,9 +228,13 @@ def main():
             macro_area += width * height
     placed = 100.0 * (cell_area + macro_area) / core_area
     growth = 100.0 * scan_flops * SCAN_GROWTH_UM2 / core_area
-    check.expect(planned <= placed <= planned + growth + REPAIR_ALLOWANCE,
-                 f"placed utilization {placed:.2f}% lies within {planned:.2f}% plus scan {growth:.2f} "
-                 f"and repair {REPAIR_ALLOWANCE:.1f} points")
+    if arguments.stage == "6_place":
+        check.expect(planned <= placed <= planned + growth + REPAIR_ALLOWANCE,
+                     f"placed utilization {placed:.2f}% lies within {planned:.2f}% plus scan {growth:.2f} "
+                     f"and repair {REPAIR_ALLOWANCE:.1f} points")
+    else:
+        check.expect(placed >= planned + growth,
+                     f"routed utilization {placed:.2f}% holds the planned {planned:.2f}% and scan {growth:.2f} points")
 
     # Blockage
     top_blocks = [b for b in design.blockages
@@ -225,8 +243,8 @@ def main():
     if arguments.revision == "A":
         check.expect(len(top_blocks) == 1, f"a placement blockage covers the top {strip:.2f} um of the core")
         intruders = [n for n, (m, loc) in design.components.items()
-                     if loc and m in sizes and not m.startswith("TAPCELL") and loc[1] >= core_uy - strip - 0.001]
-        check.expect(not intruders, f"no cell but taps in the blocked strip ({len(intruders)} found)")
+                     if loc and m in sizes and not m.startswith(("TAPCELL", "FILLER")) and loc[1] >= core_uy - strip - 0.001]
+        check.expect(not intruders, f"no cell but taps and fill in the blocked strip ({len(intruders)} found)")
     else:
         check.expect(not design.blockages, "no placement blockage")
 
@@ -254,6 +272,10 @@ def main():
     first_macro = boxes[0][0]
     gaps = [(boxes[i][2], boxes[i + 1][0]) for i in range(len(boxes) - 1) if boxes[i][4] == "N"]
     clock_gap = max(gaps, key=lambda gap: gap[1] - gap[0])
+    order = read_pin_order(arguments.pin_order)
+    missing = sorted(set(order) - set(design.pins))
+    check.expect(not missing, f"every pin of the pin order is a port ({len(order)} pins)"
+                 + (": " + ", ".join(missing[:8]) if missing else ""))
     wrong = []
     for name, pin in design.pins.items():
         if pin is None:
@@ -262,31 +284,40 @@ def main():
         layer, x, y = pin
         edge = ("west" if x <= die_lx + 0.1 else "east" if x >= die_ux - 0.1 else
                 "south" if y <= die_ly + 0.1 else "north" if y >= die_uy - 0.1 else "inside")
-        expected = [side for side, (pattern, _) in EDGES.items() if pattern.match(name)]
+        expected = [side for side, pattern in EDGES.items() if pattern.match(name)]
         if not expected or edge != expected[0]:
             wrong.append(f"{name} on the {edge} edge")
             continue
-        if layer not in EDGES[edge][1]:
-            wrong.append(f"{name} on {layer}")
+        if name not in order:
+            wrong.append(f"{name} is not in the pin order")
+            continue
+        order_edge, order_layer, _ = order[name]
+        want_x, want_y = expected_place(order[name], design.die)
+        if order_edge != edge:
+            wrong.append(f"{name} on the {edge} edge, the pin order says {order_edge}")
+        if layer != order_layer:
+            wrong.append(f"{name} on {layer}, the pin order says {order_layer}")
+        if abs(x - want_x) > 0.05 or abs(y - want_y) > 0.05:
+            wrong.append(f"{name} at ({x:.3f}, {y:.3f}), the pin order says ({want_x:.3f}, {want_y:.3f})")
         if edge in ("west", "east") and y > side_top:
             wrong.append(f"{name} above revision B's core")
         if edge == "south" and SOUTH_WEST.match(name) and x > first_macro:
             wrong.append(f"{name} outside the south-west gap")
         if name == "clk" and not clock_gap[0] < x < clock_gap[1]:
             wrong.append("clk outside the gap at the macro row's centre")
-    check.expect(not wrong, "pins by edge and layer" + (": " + ", ".join(wrong[:8]) if wrong else ""))
+    check.expect(not wrong, "pins by edge, layer and place as the pin order gives them" + (": " + ", ".join(wrong[:8]) if wrong else ""))
     disorder = []
     buses = {}
     for name, pin in design.pins.items():
         match = re.match(r"(\w+)\[(\d+)\]$", name)
         if match and pin:
-            buses.setdefault(match.group(1), []).append((int(match.group(2)), pin))
+            buses.setdefault((match.group(1), pin[0]), []).append((int(match.group(2)), pin))
     for bus, bits in buses.items():
         bits.sort()
         along = [p[2] if p[1] <= die_lx + 0.1 or p[1] >= die_ux - 0.1 else p[1] for _, p in bits]
         if along != sorted(along):
-            disorder.append(bus)
-    check.expect(not disorder, "bus pins in bit order" + (": " + ", ".join(disorder) if disorder else ""))
+            disorder.append(" on ".join(bus))
+    check.expect(not disorder, "bus pins in bit order on each layer" + (": " + ", ".join(disorder) if disorder else ""))
 
     # Routing layers
     flow_text = open(os.path.join(arguments.flow, "floorplan.tcl")).read()

@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 """Nancy-DAM pin comparison"""
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pin_order import expected_place, read_pin_order  # noqa: E402
 
 EDGE_TOLERANCE = 0.1
 
@@ -56,6 +60,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compare revision B's pins with revision A's")
     parser.add_argument("reference", help="revision A's DEF")
     parser.add_argument("candidate", help="revision B's DEF")
+    parser.add_argument("--pin-order", default="flow/pin_order.txt", help="the team's pin order")
     arguments = parser.parse_args()
 
     print(f"pin comparison: {arguments.candidate} against {arguments.reference}")
@@ -114,6 +119,21 @@ def main():
     relayered = [f"{name}: {pins_a[name]['layer']} in A, {pins_b[name]['layer']} in B"
                  for name in north if pins_a[name]["layer"] != pins_b[name]["layer"]]
     expect(not relayered, "north pins keep their layers", relayered)
+
+    # Both revisions against the pin order
+    order = read_pin_order(arguments.pin_order)
+    for label, die, pins in (("A", die_a, pins_a), ("B", die_b, pins_b)):
+        differ = []
+        for name in sorted(set(order) | set(pins)):
+            if name not in pins or name not in order:
+                differ.append(f"{name}: {'missing in the DEF' if name in order else 'not in the pin order'}")
+                continue
+            want_x, want_y = expected_place(order[name], die)
+            pin = pins[name]
+            if pin["layer"] != order[name][1] or abs(pin["x"] - want_x) > 0.05 or abs(pin["y"] - want_y) > 0.05:
+                differ.append(f"{name}: {pin['layer']} ({pin['x']:.3f}, {pin['y']:.3f}), the pin order says "
+                              f"{order[name][1]} ({want_x:.3f}, {want_y:.3f})")
+        expect(not differ, f"revision {label}'s {len(pins)} pins stand where the pin order puts them", differ)
 
     print(f"pin comparison: {failures} failed")
     sys.exit(1 if failures else 0)

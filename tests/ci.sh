@@ -41,6 +41,7 @@ done
 step "flow" make ci-flow
 step "floorplan check" make check-floorplan
 step "floorplan check rejects a pin on the wrong edge" make test-check-floorplan
+step "floorplan check rejects a revision B die over 88% of revision A's" make test-check-floorplan-revb
 step "pins of revision B against revision A" python3 scripts/compare_pins.py build/reva/6_place.def build/revb/6_place.def
 step "pin comparison rejects a moved pin" bash tests/cases/compare_pins_moved/run.sh build/reva/6_place.def build/revb/6_place.def
 

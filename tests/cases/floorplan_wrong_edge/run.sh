@@ -5,6 +5,7 @@ set -euo pipefail
 placed_def=$1
 floorplan=$2
 chains=$3
+stage=${4:-6_place}
 work=build/tests/floorplan_wrong_edge
 mkdir -p "$work"
 
@@ -23,7 +24,7 @@ fi
 # Expect the check to fail on that pin
 echo "running the floorplan check on the damaged DEF"
 if python3 scripts/check_floorplan.py --revision A --def "$work/wrong_edge.def" --floorplan "$floorplan" \
-     --chains "$chains" > "$work/check.log" 2>&1; then
+     --chains "$chains" --stage "$stage" > "$work/check.log" 2>&1; then
   cat "$work/check.log"
   echo "FAIL: the check passed a pin on the wrong edge"
   exit 1
