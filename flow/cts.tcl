@@ -25,7 +25,7 @@ puts "macro clock pins taken off: [llength $macro_pins]"
 # scan_en and test_mode are held by case analysis, which buffer_ports skips.
 # scan_en already has its tree from placement.
 buffer_ports -inputs -outputs
-detailed_placement
+legalize
 
 # Build both trees
 # clk enters at the centre of the south edge and hclk at its south-west corner.
@@ -96,7 +96,7 @@ foreach entry $macro_pins {
 global_connect
 
 # Legalize the tree
-detailed_placement
+legalize
 
 # Read the budgets against the built tree
 set ::clock_tree_built 1
@@ -106,16 +106,113 @@ set_propagated_clock [all_clocks]
 report_clock_skew
 report_clock_latency
 
+# Latency of a clock pin at a corner, midway between early and late
+proc clock_latency {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  set at [string first "(clk ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_latency {pins corner} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [clock_latency $pin $corner]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Clock the carrier input registers ahead of the mean arrival
+# The carrier budget counts from the mean arrival with no minimum input delay.
+# The hold check launches at the early arrival and captures at the late one,
+# which the 5% derate sets about 15 ps apart at FF, so a register at the mean
+# needs about 30 ps on each input. Each of their clock gates is moved one
+# level up the tree until the registers' mean is carrier_lead ahead of the
+# tree's.
+set carrier_flops {}
+set pending {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^car_(valid|sop|eop|bytes|data)} [$bterm getName]]} { lappend pending [list [$bterm getNet] 0] }
+}
+set seen {}
+while {[llength $pending]} {
+  set pending [lassign $pending item]
+  lassign $item net depth
+  if {[dict exists $seen [$net getName]] || $depth > 4} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    if {[$inst findITerm CLK] ne "NULL"} {
+      dict set carrier_flops [$inst getName] $inst
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [list [$output getNet] [expr {$depth + 1}]] }
+    }
+  }
+}
+
+# Find their clock gates
+set carrier_pins {}
+set carrier_gates {}
+dict for {name inst} $carrier_flops {
+  lappend carrier_pins [get_pins [string map {[ \\[ ] \\]} $name]/CLK]
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq {}} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      if {[lsearch -exact $carrier_gates $driver] < 0} { lappend carrier_gates $driver }
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set tree_mean [mean_clock_arrival clk fast]
+set carrier_mean [mean_latency $carrier_pins fast]
+puts [format "carrier registers: %d behind %d clock gates, %+.1f ps from the mean arrival at FF" \
+  [llength $carrier_pins] [llength $carrier_gates] [expr {$carrier_mean - $tree_mean}]]
+for {set step 0} {$step < $carrier_advance_steps && $carrier_mean > $tree_mean - $carrier_lead} {incr step} {
+  foreach gate $carrier_gates {
+    set clock_pin [$gate findITerm CLK]
+    set leaf {}
+    foreach iterm [[$clock_pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] } }
+    if {$leaf eq {} || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    set upper [[$leaf findITerm A] getNet]
+    if {[llength [$upper getBTerms]]} continue
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    puts "[$gate getName] moved from [[[$leaf findITerm Y] getNet] getName] to [$upper getName]"
+  }
+  estimate_parasitics -placement
+  set carrier_mean [mean_latency $carrier_pins fast]
+  puts [format "carrier registers: %+.1f ps from the mean arrival at FF" [expr {$carrier_mean - $tree_mean}]]
+}
+read_checked_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# Stitch the chains again by clock leaf
+set scan_step restitch
+source flow/scan.tcl
+
 # Repair setup at SS and hold at FF
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-detailed_placement
+legalize
 estimate_parasitics -placement
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
+set_dont_use $hold_cells
+
+# Mend the slew of delay cells that drive long wires
+repair_design
+legalize
 check_placement
 
 # Report

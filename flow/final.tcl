@@ -21,8 +21,14 @@ write_verilog $out/final.v
 puts "saved $out/final.def"
 
 # Extract and time the routed layout
+# Both corners read the same extraction, each by its own read, so that the
+# fast corner is annotated too.
+foreach {layer ohms} [kit_via_resistance] { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $::env(STAGE_DIR)/final.spef
+read_spef -corner slow $::env(STAGE_DIR)/final.spef
+read_spef -corner fast $::env(STAGE_DIR)/final.spef
 check_constrained
 report_worst_slack -max
 report_worst_slack -min

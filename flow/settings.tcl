@@ -41,8 +41,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 set flow_threads 4
 
 # Floorplan
-# Revision A's core holds the synthesized cells and macros at 41% and is 1.7
-# times as wide as it is high. Revision B drops the top 12% of that core.
+# Revision A's core holds the synthesized cells and macros at 41% and the die
+# is 1.7 times as wide as it is high. Revision B gives up the top 12% of
+# revision A's die height, rounded up to whole rows.
 set target_utilization 0.41
 set aspect_ratio 1.7
 set revb_cut 0.12
@@ -56,18 +57,11 @@ set macro_groups {
   {C fakeregfile_128x64 13.0}
 }
 set pair_gap 2.0
+set south_west_gap_pins {hsel haddr htrans hwrite hsize hready hwdata hrdata
+  hreadyout hresp hclk hresetn scan_en test_mode scan_in scan_out}
 set centre_gap 4.0
 set macro_halo 1.08
 set tap_distance 25
-
-# Pins
-set edge_layers_horizontal {M4 M6}
-set edge_layers_vertical {M5 M7}
-set pin_track_step 2
-set north_track_step 4
-set south_west_gap_pins {hsel haddr htrans hwrite hsize hready hwdata hrdata
-  hreadyout hresp hclk hresetn scan_en test_mode scan_in scan_out}
-set south_centre_pins {clk rst_n}
 
 # Power grid
 set rail_width 0.018
@@ -99,13 +93,17 @@ set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
 # Timing repair
-# Sign-off read hold at FF 5 ps worse than the flow's own extraction, so hold
-# is repaired to 10 ps. Hold repair may add buffers up to 40% of the cell
-# count, because the carrier inputs and the scan paths between neighbouring
-# flops take about 9,000.
-set setup_margin 20
+# Setup is repaired to 100 ps on estimates, which left the routed layout 80 ps
+# or more at SS in sign-off. Hold is repaired to 10 ps. Hold repair may also use
+# the kit's delay cells and RVT buffers, which give several times the delay of
+# an LVT buffer in one cell. The specification bounds only the SLVT share.
+set setup_margin 100
 set hold_margin 10
 set hold_buffer_percent 40
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set carrier_advance_steps 2
+set carrier_lead 12
 
 # Routing and fill
 # Wires run on M2 to M7, and M1 is used only to reach the cells' pins. With
@@ -115,6 +113,21 @@ set route_layers M2-M7
 set fill_masters {}
 foreach vt {L SL R} { lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Via resistance in ohms, from the kit's RC settings
+# The kit's LEF gives the cut layers no resistance, so extraction needs it set.
+proc kit_via_resistance {} {
+  set text [open $::platform_dir/setRC.tcl]
+  set found {}
+  foreach line [split [read $text] "\n"] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+      lappend found $layer [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $text
+  if {[llength $found] == 0} { error "no via resistance in $::platform_dir/setRC.tcl" }
+  return $found
+}
 
 # Read the layout tool's own options
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
@@ -176,6 +189,21 @@ proc check_constrained {{stitched 1}} {
     error "[llength $open] unconstrained endpoints"
   }
   puts "every endpoint is constrained"
+}
+
+# Legalize, holding new cells out of revision A's strip
+# The strip's blockage is soft after placement, so that the placement check
+# accepts the taps in its rows. A hard copy keeps tree and repair buffers out
+# while they are legalized.
+proc legalize {} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend held [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  detailed_placement
+  foreach blockage $held { odb::dbBlockage_destroy $blockage }
 }
 
 # Write a stage as database and DEF
