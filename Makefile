@@ -14,18 +14,23 @@ NETLIST := $(SYNTH)/nancy_dam.v
 PLACED_A := $(REVA)/6_place
 PLACED_B := $(REVB)/6_place
 
+# Stage that the own checks read: 6_place, or final for the routed layouts
+CHECK_STAGE ?= 6_place
+check_def = $(if $(filter final,$(CHECK_STAGE)),$(1)/final.def,$(1)/6_place.def)
+check_chains = $(if $(filter final,$(CHECK_STAGE)),$(1)/scan_chains_cts.txt,$(1)/scan_chains.txt)
+
 include tools/tools.mk
 
-.PHONY: synth synth-count floorplan place place-revb eqcheck early check-floorplan \
-  test-check-floorplan picture ci-flow route gds route-revb gds-revb compare-pins \
+.PHONY: synth synth-count floorplan place place-revb equivalence early check-floorplan \
+  test-check-floorplan test-check-floorplan-revb picture ci-flow route gds route-revb gds-revb compare-pins \
   test-compare-pins clock-report ir-drop pictures signoff FORCE
 
 # Content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage runs
-# again on new content, never on a new date alone.
+# again on new content, never on a new date or a moved build folder alone.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -63,7 +68,7 @@ $(REVA)/2_macros.sum: $(REVA)/1_floorplan.odb flow/macros.tcl flow/settings.tcl 
 $(REVA)/2_macros.odb: $(REVA)/2_macros.sum
 	$(call layout,flow/macros.tcl,$(REVA),$(NETLIST),$(REVA)/2_macros.log)
 
-$(REVA)/3_pins.sum: $(REVA)/2_macros.odb flow/pins.tcl flow/settings.tcl FORCE
+$(REVA)/3_pins.sum: $(REVA)/2_macros.odb flow/pins.tcl flow/pin_order.txt flow/settings.tcl FORCE
 	$(stamp)
 
 $(REVA)/3_pins.odb: $(REVA)/3_pins.sum
@@ -90,6 +95,9 @@ $(PLACED_A).sum: $(REVA)/5_scan.odb flow/place.tcl flow/scan.tcl flow/settings.t
 $(PLACED_A).odb: $(PLACED_A).sum
 	$(call layout,flow/place.tcl,$(REVA),$(NETLIST),$(PLACED_A).log)
 
+# A stage's DEF is written with its database
+$(PLACED_A).def: $(PLACED_A).odb ;
+
 # Revision B, from revision A's placement
 place-revb: $(PLACED_B).odb
 
@@ -98,6 +106,8 @@ $(PLACED_B).sum: $(PLACED_A).odb flow/revb.tcl flow/pdn.tcl flow/settings.tcl FO
 
 $(PLACED_B).odb: $(PLACED_B).sum
 	$(call layout,flow/revb.tcl,$(REVB),$(NETLIST),$(PLACED_B).log,REVA_DIR=$(REVA))
+
+$(PLACED_B).def: $(PLACED_B).odb ;
 
 # Clock trees, routing, fill and GDS of one revision: $(call back_end,FOLDER)
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -168,23 +178,50 @@ ir-drop: $(REVA)/final.def $(REVB)/final.def
 	@cat $(REVA)/ir_drop.txt $(REVB)/ir_drop.txt
 
 # Pictures of both routed revisions
-pictures: build/pictures/reva_final.png build/pictures/revb_final.png
+# The supply mesh, signal wires and fill are hidden. The small picture is the
+# README's.
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash
 
-build/pictures/rev%_final.png: build/rev%/final.def scripts/picture.tcl
+pictures: build/pictures/reva_final.png build/pictures/revb_final.png build/pictures/reva_small.png \
+  build/pictures/reva_congestion.png
+
+build/pictures/rev%_final.png: build/rev%/final.def $(REVA)/floorplan.txt scripts/picture.tcl flow/settings.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ RESOLUTION=0.3 openroad -exit -no_splash scripts/picture.tcl > $(@D)/picture_rev$*.log 2>&1
+	DEF=$< FLOORPLAN=$(REVA)/floorplan.txt PICTURE=$@ $(PICTURE) scripts/picture.tcl > $(@D)/picture_rev$*.log 2>&1 \
+	  || (tail -5 $(@D)/picture_rev$*.log; exit 1)
 	@echo "picture: $@"
 
-# Whole sign-off of both revisions, then the project's own checks
+build/pictures/rev%_small.png: build/rev%/final.def $(REVA)/floorplan.txt scripts/picture.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	DEF=$< FLOORPLAN=$(REVA)/floorplan.txt PICTURE=$@ WIDTH=760 $(PICTURE) scripts/picture.tcl \
+	  > $(@D)/small_rev$*.log 2>&1 || (tail -5 $(@D)/small_rev$*.log; exit 1)
+	@echo "picture: $@"
+
+# Routing congestion of revision A, from a global route of its final placement
+build/pictures/reva_congestion.png: $(REVA)/final.def scripts/congestion.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	DEF=$< PICTURE=$@ $(PICTURE) scripts/congestion.tcl > $(@D)/congestion_reva.log 2>&1 \
+	  || (tail -5 $(@D)/congestion_reva.log; exit 1)
+	@tail -2 $(@D)/congestion_reva.log
+
+# Whole sign-off of both revisions, then the project's own checks on the
+# routed layouts
 # Every stage is rebuilt from content stamps, so a clean checkout runs the
-# whole flow. Each sign-off run takes 10 to 30 minutes.
+# whole flow. Each sign-off run takes 15 to 30 minutes. Every step runs, and
+# the target fails at the end if any failed.
+ROUTED_CHECKS := check-floorplan test-check-floorplan test-check-floorplan-revb compare-pins test-compare-pins \
+  scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets clock-report ir-drop
+
 signoff: gds gds-revb
-	signoff run signoff/nancy_dam_reva.toml --out build/signoff/reva -j 4
-	signoff run signoff/nancy_dam_revb.toml --out build/signoff/revb -j 4
-	$(MAKE) check-floorplan test-check-floorplan compare-pins test-compare-pins clock-report ir-drop
+	@status=0; \
+	signoff run signoff/nancy_dam_reva.toml --out build/signoff/reva -j 4 || status=1; \
+	signoff run signoff/nancy_dam_revb.toml --out build/signoff/revb -j 4 || status=1; \
+	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; exit 1; fi; \
+	echo "signoff: both revisions and every own check passed"
 
 # Equivalence of the synthesized and the placed netlist
-eqcheck: build/equivalence/synth/report.json build/equivalence/place/report.json
+equivalence: build/equivalence/synth/report.json build/equivalence/place/report.json
 
 build/equivalence/synth/report.json: $(NETLIST)
 	$(call prove,build/equivalence/synth,$(NETLIST),$(SYNTH))
@@ -197,23 +234,30 @@ early: $(PLACED_A).odb $(PLACED_B).odb
 	signoff run signoff/nancy_dam_reva.toml --early $(PLACED_A).def --out build/signoff/early-reva
 	signoff run signoff/nancy_dam_revb.toml --early $(PLACED_B).def --out build/signoff/early-revb
 
-# Floorplan check of both placed revisions
-check-floorplan: $(PLACED_A).odb $(PLACED_B).odb
-	python3 scripts/check_floorplan.py --revision A --def $(PLACED_A).def --floorplan $(REVA)/floorplan.txt \
-	  --chains $(REVA)/scan_chains.txt
-	python3 scripts/check_floorplan.py --revision B --def $(PLACED_B).def --floorplan $(REVA)/floorplan.txt \
-	  --chains $(REVA)/scan_chains.txt
+# Floorplan check of both revisions, placed or routed
+check-floorplan: $(call check_def,$(REVA)) $(call check_def,$(REVB))
+	python3 scripts/check_floorplan.py --revision A --stage $(CHECK_STAGE) --def $(call check_def,$(REVA)) \
+	  --floorplan $(REVA)/floorplan.txt --chains $(call check_chains,$(REVA))
+	python3 scripts/check_floorplan.py --revision B --stage $(CHECK_STAGE) --def $(call check_def,$(REVB)) \
+	  --floorplan $(REVA)/floorplan.txt --chains $(call check_chains,$(REVB))
 
 # The check must reject a pin moved to the wrong edge
-test-check-floorplan: $(PLACED_A).odb
-	bash tests/cases/floorplan_wrong_edge/run.sh $(PLACED_A).def $(REVA)/floorplan.txt $(REVA)/scan_chains.txt
+test-check-floorplan: $(call check_def,$(REVA))
+	bash tests/cases/floorplan_wrong_edge/run.sh $(call check_def,$(REVA)) $(REVA)/floorplan.txt \
+	  $(call check_chains,$(REVA)) $(CHECK_STAGE)
+
+# The check must reject a revision B die higher than 88% of revision A's
+test-check-floorplan-revb: $(call check_def,$(REVB))
+	bash tests/cases/floorplan_revb_too_high/run.sh $(call check_def,$(REVB)) $(REVA)/floorplan.txt \
+	  $(call check_chains,$(REVB)) $(CHECK_STAGE)
 
 # Picture of the placed revision A
 picture: build/pictures/reva_placed.png
 
-build/pictures/reva_placed.png: $(PLACED_A).odb scripts/picture.tcl
+build/pictures/reva_placed.png: $(PLACED_A).odb $(REVA)/floorplan.txt scripts/picture.tcl flow/settings.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_A).def PICTURE=$@ openroad -exit -no_splash scripts/picture.tcl > build/pictures/picture.log 2>&1
+	DEF=$(PLACED_A).def FLOORPLAN=$(REVA)/floorplan.txt PICTURE=$@ $(PICTURE) scripts/picture.tcl \
+	  > build/pictures/picture.log 2>&1 || (tail -5 build/pictures/picture.log; exit 1)
 	@echo "picture: $@"
 
 # Flow for CI: synthesis, floorplan and placement of revision A, equivalence,
@@ -221,7 +265,7 @@ build/pictures/reva_placed.png: $(PLACED_A).odb scripts/picture.tcl
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 
 # Murphi models, outside CI
@@ -234,3 +278,6 @@ ci:
 
 # Netlist checks of the project
 include tests/checks.mk
+
+# Hand-off views of both revisions
+include flow/views.mk

@@ -83,3 +83,8 @@ foreach {net_name drop} $results {
 }
 close $out
 puts "ir drop: wrote $::env(STAGE_DIR)/ir_drop.txt"
+
+# Hold each rail to the specification's 2%
+foreach {net_name drop} $results {
+  if {100.0 * $drop / $supply > 2.0} { error [format "ir drop: %s drops %.3f%%, over 2%%" $net_name [expr {100.0 * $drop / $supply}]] }
+}

@@ -3,10 +3,14 @@
 include = "signoff/nancy_dam_reva.limits.toml"
 design = "design.json"
 
+# The routed layout; -D layout=FOLDER judges another build of it
+[vars]
+layout = "build/reva"
+
 [files]
 synth = "build/synth/nancy_dam.v"
-def = "build/reva/final.def"
-gds = "build/reva/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,10 +3,14 @@
 include = "signoff/nancy_dam_revb.limits.toml"
 design = "design.json"
 
+# The routed layout; -D layout=FOLDER judges another build of it
+[vars]
+layout = "build/revb"
+
 [files]
 synth = "build/synth/nancy_dam.v"
-def = "build/revb/final.def"
-gds = "build/revb/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

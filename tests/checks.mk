@@ -4,8 +4,7 @@ SHELL := /bin/bash
 
 include tools/checks.mk
 
-# Stitched netlist that the simulations take: 6_place or final
-CHECK_STAGE ?= 6_place
+# The stitched netlists are those of CHECK_STAGE (6_place or final)
 CHECKS := build/checks
 CELL_MODELS := $(CHECKS)/cells.v
 SIMULATION_ENVIRONMENT := SIMULATE="$(SIMULATE)" NETLIST_MODELS="$(CELL_MODELS) $(wildcard rtl/models/*.sv)" \
@@ -25,38 +24,38 @@ $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $@
 
 # Scan shift through every chain of both revisions
-scan-sim: $(CELL_MODELS) $(call stitched,build/reva) $(call stitched,build/revb)
+scan-sim: $(CELL_MODELS) $(call stitched,$(REVA)) $(call stitched,$(REVB))
 	@mkdir -p $(CHECKS)/scan
-	awk '{ print $$1, NF - 1 }' build/reva/scan_chains.txt > $(CHECKS)/scan/reva_lengths.txt
-	awk '{ print $$1, NF - 1 }' build/revb/scan_chains.txt > $(CHECKS)/scan/revb_lengths.txt
-	@$(NETLIST_SIM) scan_shift_tb build/reva/$(CHECK_STAGE).v $(CHECKS)/scan/reva_$(CHECK_STAGE).log \
+	awk '{ print $$1, NF - 1 }' $(call check_chains,$(REVA)) > $(CHECKS)/scan/reva_lengths.txt
+	awk '{ print $$1, NF - 1 }' $(call check_chains,$(REVB)) > $(CHECKS)/scan/revb_lengths.txt
+	@$(NETLIST_SIM) scan_shift_tb $(REVA)/$(CHECK_STAGE).v $(CHECKS)/scan/reva_$(CHECK_STAGE).log \
 	  "scan shift passed" +lengths=$(CHECKS)/scan/reva_lengths.txt
-	@$(NETLIST_SIM) scan_shift_tb build/revb/$(CHECK_STAGE).v $(CHECKS)/scan/revb_$(CHECK_STAGE).log \
+	@$(NETLIST_SIM) scan_shift_tb $(REVB)/$(CHECK_STAGE).v $(CHECKS)/scan/revb_$(CHECK_STAGE).log \
 	  "scan shift passed" +lengths=$(CHECKS)/scan/revb_lengths.txt
 
 # The shift must fail on two swapped scan connections
-test-scan-sim: $(CELL_MODELS) $(call stitched,build/reva)
+test-scan-sim: $(CELL_MODELS) $(call stitched,$(REVA))
 	@$(SIMULATION_ENVIRONMENT) bash tests/cases/scan_swapped/run.sh \
-	  build/reva/$(CHECK_STAGE).v build/reva/scan_chains.txt
+	  $(REVA)/$(CHECK_STAGE).v $(call check_chains,$(REVA))
 
 # Reset from X of the synthesized and both stitched netlists
-xprop-sim: $(CELL_MODELS) build/synth/nancy_dam.v $(call stitched,build/reva) $(call stitched,build/revb)
+xprop-sim: $(CELL_MODELS) build/synth/nancy_dam.v $(call stitched,$(REVA)) $(call stitched,$(REVB))
 	@$(NETLIST_SIM) reset_x_tb build/synth/nancy_dam.v $(CHECKS)/reset/synth.log "reset check passed"
-	@$(NETLIST_SIM) reset_x_tb build/reva/$(CHECK_STAGE).v $(CHECKS)/reset/reva_$(CHECK_STAGE).log "reset check passed"
-	@$(NETLIST_SIM) reset_x_tb build/revb/$(CHECK_STAGE).v $(CHECKS)/reset/revb_$(CHECK_STAGE).log "reset check passed"
+	@$(NETLIST_SIM) reset_x_tb $(REVA)/$(CHECK_STAGE).v $(CHECKS)/reset/reva_$(CHECK_STAGE).log "reset check passed"
+	@$(NETLIST_SIM) reset_x_tb $(REVB)/$(CHECK_STAGE).v $(CHECKS)/reset/revb_$(CHECK_STAGE).log "reset check passed"
 
 # The reset check must fail on a control register without reset
 test-xprop-sim: $(CELL_MODELS) build/synth/nancy_dam.v
 	@$(SIMULATION_ENVIRONMENT) bash tests/cases/reset_dropped/run.sh build/synth/nancy_dam.v
 
 # Vt mix, starting utilization and scan structure of both revisions
-check-targets: build/synth/nancy_dam.v build/reva/6_place.odb build/revb/6_place.odb build/reva/final.def \
-  build/revb/final.def
-	python3 scripts/check_targets.py --revision A --synth build/synth/nancy_dam.v --def build/reva/6_place.def \
-	  --netlist build/reva/6_place.v --netlist build/reva/final.v
-	python3 scripts/check_targets.py --revision B --synth build/synth/nancy_dam.v --def build/revb/6_place.def \
-	  --netlist build/revb/6_place.v --netlist build/revb/final.v
+check-targets: build/synth/nancy_dam.v $(REVA)/6_place.odb $(REVB)/6_place.odb $(REVA)/final.def \
+  $(REVB)/final.def
+	python3 scripts/check_targets.py --revision A --synth build/synth/nancy_dam.v --def $(REVA)/6_place.def \
+	  --netlist $(REVA)/6_place.v --netlist $(REVA)/final.v
+	python3 scripts/check_targets.py --revision B --synth build/synth/nancy_dam.v --def $(REVB)/6_place.def \
+	  --netlist $(REVB)/6_place.v --netlist $(REVB)/final.v
 
 # The target check must fail on an SLVT share over 32%
-test-check-targets: build/synth/nancy_dam.v build/reva/6_place.odb
-	bash tests/cases/slvt_forced/run.sh build/synth/nancy_dam.v build/reva/6_place.def build/reva/6_place.v
+test-check-targets: build/synth/nancy_dam.v $(REVA)/6_place.odb
+	bash tests/cases/slvt_forced/run.sh build/synth/nancy_dam.v $(REVA)/6_place.def $(REVA)/6_place.v
