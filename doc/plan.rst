@@ -303,8 +303,11 @@ Scan
 ----
 
 Scan uses 12 chains, 11 on ``clk`` and one on ``hclk``, stitched by location
-after the first global placement. No chain ends on a synchronizer's first
-stage. ``scan_en`` drives the clock gates' test enable and gets a buffer tree.
+after the first global placement. Once the clock trees are built, each chain
+is stitched again within its column, leaf by leaf of the tree, so that
+neighbours in a chain share a leaf buffer and the shift path between them
+needs no hold buffer. No chain ends on a synchronizer's first stage.
+``scan_en`` drives the clock gates' test enable and gets a buffer tree.
 
 Floorplan
 ---------
@@ -317,7 +320,7 @@ the north edge, keeps every macro in place.
 
                  north: cpl_* above the event queue
     +-------------------------------------------------------------+ rev A
-    | placement blockage (top 12% of the core), removed in rev B   |
+    | placement blockage (top 53 rows), removed in rev B           |
     +-------------------------------------------------------------+ rev B
     | car  | payload pipeline, lanes 0 and 1, west to east | wr_* |
     | in   | tag compare | window check | counters, events | port |
@@ -332,8 +335,9 @@ Sizes
 The die is derived from the synthesized area, not from an estimate. The
 floorplan stage sums the netlist's cells and macros, sizes revision A's core
 for 41% utilization with a width of 1.7 times the height, and adds a 2.16 um
-margin on each side for the pins and the grid's edge. With the netlist of
-run 006:
+margin on each side for the pins and the grid's edge. The outline joined the
+limits at RTL freeze, as revision A at most 23,800 um2 and revision B at most
+88% of revision A's height. With the netlist of run 007:
 
 .. list-table::
    :header-rows: 1
@@ -342,26 +346,32 @@ run 006:
      - Revision A
      - Revision B
    * - Cells, synthesized
-     - 5,099 um2
-     - 5,099 um2
+     - 5,102 um2
+     - 5,102 um2
    * - Macros
      - 4,093 um2
      - 4,093 um2
    * - Core rows (0.27 um)
      - 422
-     - 371
+     - 369
    * - Core (um)
-     - 196.8 x 113.9
-     - 196.8 x 100.2
+     - 196.83 x 113.94
+     - 196.83 x 99.63
    * - Die (um)
-     - 201.2 x 118.3
-     - 201.2 x 104.5
+     - 201.15 x 118.26
+     - 201.15 x 103.95
+   * - Die area (um2)
+     - 23,788
+     - 20,910
    * - Synthesized cells and macros over the core
      - 41.0%
-     - 46.7%
+     - 46.9%
 
-Revision B drops the top 51 rows (12.1% of the core), which are the rows
-under revision A's placement blockage. Both revisions therefore hold the same
+The completion-event engine takes the top 12% of the block's height, which is
+0.12 x 118.26 = 14.19 um. Revision B therefore drops the top 53 rows
+(14.31 um), the fewest whole rows that cover it, and its die is 103.95 um
+high, 87.9% of revision A's. These are the rows under revision A's placement
+blockage. Both revisions therefore hold the same
 cells in the same rows, and revision A's 41% and revision B's 47% describe
 one placement. The strip in revision A carries only the wires to the north
 pins. The blockage stays hard through placement and is made soft afterwards,
@@ -381,13 +391,20 @@ width for the pins that it serves. The gap at the centre of the row holds the
 Pins
 ~~~~
 
+The pin order (``flow/pin_order.txt``) gives every pin its edge, layer and
+position, bus by bus in bit order. The pin stage places the pins from it, and
+the floorplan check and the pin comparison hold both layouts to it.
+
 About 1,000 east pins (``wr_*`` for two lanes) and 523 west pins need an edge
-each. On every other track of M4 (0.048 um pitch) and M6 (0.064 um pitch) an
-edge carries 18.2 pins per um, so the east pins take about 55 um of the edge.
-West and east pins lie below revision B's height, centred on the core's
-lower part, on M4 and M6. North pins (``cpl_*``) are on M5 and M7 above the
-event queue and keep their order and x positions in revision B, where they
-move down with the edge. Pins are placed by edge and in bit order.
+each. A bus runs on every other track of one layer, M4 at 0.096 um or M6 at
+0.128 um, and the two layers share one band of the edge. The east pins take
+53.2 um on M4 (valid, ready, masks, addresses and lane 0's data) and 57.2 um
+on M6 (lane 1's data), centred on revision B's core. The west pins take
+25.5 um on M4 and 32.6 um on M6 in the same way. North pins (``cpl_*``) are
+on M5 at 0.192 um, centred on the north edge, and keep their order and x
+positions in revision B, where they move down with the edge. The AHB-Lite,
+fabric clock, reset and scan pins fill the south-west gap on M5 and M7, and
+``clk`` and ``rst_n`` stand in the gap at the centre of the macro row.
 
 Power grid
 ~~~~~~~~~~
@@ -411,7 +428,16 @@ macros' clock pins hang on the register tree, each behind a buffer of its
 own beside the leaf buffers, so that a memory is clocked with the registers
 that feed it. The ``hclk`` tree stays in the south-west corner with the AHB-Lite
 slave. After the trees are built, the SDC is read again so that port budgets
-count from the registers' mean clock arrival. ``make clock-report`` measures
+count from the registers' mean clock arrival.
+
+The carrier input registers sit behind two clock gates, which put them at
+the mean arrival. Their inputs have no minimum input delay, and the hold
+check launches at the early arrival and captures at the late one, which the
+5% derate sets about 15 ps apart at FF. Each of the two gates is therefore
+hung one level higher in the tree, which clocks the registers 13 to 15 ps
+ahead of the mean at FF, well inside the port skew bound of 50 ps. The tree
+builder balances the tree to 15 ps, so that consecutive stages behind
+different gates need few hold buffers. ``make clock-report`` measures
 skew and insertion delay over every sink, macros included, and the run records
 give its figures.
 
@@ -576,8 +602,8 @@ Verification
 
 The specification (the Nancy-DAM interface) and a SystemVerilog reference
 model (``model/nancy_dam_model.sv``) came before the RTL. The self-checking
-testbench was written from the specification by an engineer who did not write
-the RTL. The sign-off command runs it on the RTL and on the netlists.
+testbench was written from the specification alone, without reading the
+RTL. The sign-off command runs it on the RTL and on the netlists.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -652,7 +678,9 @@ sign-off command runs the same runs from ``design.json``.
        mixed with table writes
    * - ``test=backpressure``
      - random east and north back-pressure, a long north stall with a table
-       write that ends with ERROR and a status read during the stall
+       write that ends with ERROR and a status read during the stall, and the
+       pipeline-idle bit read on every ``hclk`` cycle while one write waits
+       for ``wr_ready`` (run 007)
    * - ``test=core_reset``
      - a core reset alone in mid-traffic with crossings behind east and north
        stalls, a carrier in the first cycle after it, table transfers across

@@ -1740,6 +1740,49 @@ module nancy_dam_tb #(
         end
       end
 
+      // A lone write that waits for wr_ready keeps the core busy from its
+      // flit's acceptance until the write leaves, so status reads on every
+      // hclk cycle must show the pipeline-idle bit fall once and rise once.
+      // The release steps by one clk cycle each round to meet every phase of
+      // hclk.
+      $display("[%0.3f ns] backpressure: pipeline-idle bit read every hclk cycle while one write waits", $realtime);
+      for (int offset = 0; offset < 10; offset++) begin
+        int    set = pick_set(offset % 2);
+        int    way = (offset / 2) % 2;
+        int    window = way_window[set][way];
+        int    ids[$];
+        string seen = "";
+        int    changes = 0;
+
+        // Hold back a carrier of one 8-byte write to a valid window
+        words = {};
+        put_sub(words, {way_high[set][way], 9'(set)}, 8, 0, good_offset(window, 8));
+        car_hold = 1;
+        wr_stall = 1;
+        queue_carrier(words);
+        wait_clk(20);
+
+        // Release it into a run of status reads, then let the write go
+        @(posedge hclk);
+        repeat (40) ids.push_back(ahb_post(0, 16'h3004, 3'd2, 0));
+        wait_clk(6 + offset);
+        car_hold = 0;
+        wait_clk(40);
+        wr_stall = 0;
+        foreach (ids[i]) begin
+          ahb_wait(ids[i], error, rdata);
+          seen = {seen, rdata[34] ? "1" : "0"};
+        end
+
+        // Count the changes of the bit
+        for (int i = 1; i < seen.len(); i++)
+          if (seen[i] != seen[i - 1]) changes++;
+        if (seen[0] != "1" || seen[seen.len() - 1] != "1" || changes != 2)
+          fail($sformatf("pipeline-idle bit read %s while one write waited (release offset %0d), expected one fall and one rise",
+                         seen, offset));
+      end
+      drain();
+
       $display("[%0.3f ns] backpressure: both ports stalling at random", $realtime);
       wr_ready_percent = 40;
       cpl_ready_percent = 30;
