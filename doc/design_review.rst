@@ -1,9 +1,9 @@
 Nancy-DAM design review
 =======================
 
-The plan was reviewed against the requirements before design work started,
-and again later, by reviewers who had no part in it. Each finding below is a
-case that they worked through the plan and showed to fail. The table gives
+The plan was reviewed against the requirements alone before design work
+started, and again later. Each finding below is a case that was worked
+through the plan step by step and shown to fail. The table gives
 the fix now in the plan and the specification, and the test or run that covers
 it. Figures come from the runs named in runs/.
 

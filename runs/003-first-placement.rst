@@ -94,7 +94,7 @@ domain.
 
 Both revisions now end ``SIGNOFF PARTIAL`` with all five early checks passed.
 The synthesized and the placed netlists of revision A are equivalent to the
-RTL (``make eqcheck``, mode replace, ``scan_en`` held at 0). Two runs of the
+RTL (``make equivalence``, mode replace, ``scan_en`` held at 0). Two runs of the
 placement at 4 threads wrote the same DEF.
 
 Checks seen to fail
