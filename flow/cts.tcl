@@ -128,7 +128,9 @@ proc mean_latency {pins corner} {
 # which the 5% derate sets about 15 ps apart at FF, so a register at the mean
 # needs about 30 ps on each input. Each of their clock gates is moved one
 # level up the tree until the registers' mean is carrier_lead ahead of the
-# tree's.
+# tree's at FF. A move that puts any of them more than carrier_lead_limit
+# ahead at SS is undone, because port registers must stay within 50 ps of
+# the mean at every corner.
 set carrier_flops {}
 set pending {}
 foreach bterm [$block getBTerms] {
@@ -171,11 +173,20 @@ dict for {name inst} $carrier_flops {
     set net [[$driver findITerm A] getNet]
   }
 }
+# Earliest of the registers, in ps ahead of the tree's mean at a corner
+proc greatest_lead {pins corner} {
+  set mean [mean_clock_arrival clk $corner]
+  set lead -1e9
+  foreach pin $pins { set lead [expr {max($lead, $mean - [clock_latency $pin $corner])}] }
+  return $lead
+}
+
 set tree_mean [mean_clock_arrival clk fast]
 set carrier_mean [mean_latency $carrier_pins fast]
 puts [format "carrier registers: %d behind %d clock gates, %+.1f ps from the mean arrival at FF" \
   [llength $carrier_pins] [llength $carrier_gates] [expr {$carrier_mean - $tree_mean}]]
 for {set step 0} {$step < $carrier_advance_steps && $carrier_mean > $tree_mean - $carrier_lead} {incr step} {
+  set moves {}
   foreach gate $carrier_gates {
     set clock_pin [$gate findITerm CLK]
     set leaf {}
@@ -183,13 +194,26 @@ for {set step 0} {$step < $carrier_advance_steps && $carrier_mean > $tree_mean -
     if {$leaf eq {} || ![string match BUF* [[$leaf getMaster] getName]]} continue
     set upper [[$leaf findITerm A] getNet]
     if {[llength [$upper getBTerms]]} continue
+    lappend moves [list $clock_pin [$clock_pin getNet]]
     $clock_pin disconnect
     $clock_pin connect $upper
     puts "[$gate getName] moved from [[[$leaf findITerm Y] getNet] getName] to [$upper getName]"
   }
   estimate_parasitics -placement
+  set slow_lead [greatest_lead $carrier_pins slow]
+  if {$slow_lead > $carrier_lead_limit} {
+    foreach move $moves {
+      lassign $move clock_pin net
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    estimate_parasitics -placement
+    puts [format "carrier move undone: a register would stand %.1f ps ahead at SS" $slow_lead]
+    break
+  }
   set carrier_mean [mean_latency $carrier_pins fast]
-  puts [format "carrier registers: %+.1f ps from the mean arrival at FF" [expr {$carrier_mean - $tree_mean}]]
+  puts [format "carrier registers: %+.1f ps from the mean arrival at FF, the earliest %.1f ps ahead at SS" \
+    [expr {$carrier_mean - $tree_mean}] $slow_lead]
 }
 read_checked_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]

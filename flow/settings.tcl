@@ -104,6 +104,7 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
   BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set carrier_advance_steps 2
 set carrier_lead 12
+set carrier_lead_limit 40
 
 # Routing and fill
 # Wires run on M2 to M7, and M1 is used only to reach the cells' pins. With
