@@ -13,6 +13,8 @@ PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"SDFH")
 PLAIN_FLOP = re.compile(r"(DFF|DHL|DLL|SDF)")
 CLOCK_GATE = re.compile(r"ICG")
+# Hold repair may use the kit's delay cells and RVT buffers.
+HOLD_CELL = re.compile(r"^(HB[1-4]xp67|BUFx[234])$")
 BUFFER = re.compile(r"(BUF|HB)")
 INVERTER = re.compile(r"(INV|CKINV)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
@@ -110,8 +112,9 @@ def vt_mix(check, netlist):
     share = {vt: 100.0 * count / total for vt, count in counts.items()}
     print("      " + ", ".join(f"{VT_NAMES[vt]} {counts[vt]} ({share[vt]:.1f}%)" for vt in counts))
     check.expect(share["SL"] <= SLVT_LIMIT, f"SLVT share {share['SL']:.1f}% is at most {SLVT_LIMIT:.0f}%")
-    check.expect(all(CLOCK_GATE.match(master) for master in rvt_masters),
-                 "RVT cells are clock gates only" + ("" if not rvt_masters else f" ({', '.join(sorted(rvt_masters))})"))
+    check.expect(all(CLOCK_GATE.match(master) or HOLD_CELL.match(master) for master in rvt_masters),
+                 "RVT cells are clock gates, delay cells and buffers only"
+                 + ("" if not rvt_masters else f" ({', '.join(sorted(rvt_masters))})"))
 
 
 def netlist_area(check, netlist, areas):
