@@ -214,8 +214,8 @@ ROUTED_CHECKS := check-floorplan test-check-floorplan test-check-floorplan-revb 
 
 signoff: gds gds-revb
 	@status=0; \
-	signoff run signoff/nancy_dam_reva.toml --out build/signoff/reva -j 4 || status=1; \
-	signoff run signoff/nancy_dam_revb.toml --out build/signoff/revb -j 4 || status=1; \
+	signoff run signoff/nancy_dam_reva.toml --out build/signoff/reva -j 4 --record || status=1; \
+	signoff run signoff/nancy_dam_revb.toml --out build/signoff/revb -j 4 --record || status=1; \
 	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; exit 1; fi; \
 	echo "signoff: both revisions and every own check passed"
