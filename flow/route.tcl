@@ -14,14 +14,14 @@ report_worst_slack -min
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 
 # Mend the slew of delay cells that drive long wires
-repair_design
+repair_design {*}$repair_design_options
 legalize
 check_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/8_congestion_repaired.rpt

@@ -93,8 +93,11 @@ set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
 # Timing repair
-# Setup is repaired to 100 ps on estimates, which left the routed layout 80 ps
-# or more at SS in sign-off. Hold is repaired to 10 ps. Hold repair may also use
+# Slew and load repair keeps 10% of each limit in hand, because sign-off's
+# extraction read the routed scan_en tree up to 0.5% over the slew limit
+# where repair had left it just under. Setup is repaired to 100 ps on
+# estimates, which left the routed layout 80 ps or more at SS in sign-off.
+# Hold is repaired to 10 ps. Hold repair may also use
 # the kit's delay cells and RVT buffers, which give several times the delay of
 # an LVT buffer in one cell. The specification bounds only the SLVT share.
 set setup_margin 100
@@ -102,6 +105,7 @@ set hold_margin 10
 set hold_buffer_percent 40
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
   BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set repair_design_options {-slew_margin 10}
 set carrier_advance_steps 2
 set carrier_lead 12
 set carrier_lead_limit 40
