@@ -21,7 +21,10 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 set_dont_use $hold_cells
 
 # Mend the slew of delay cells that drive long wires
+# Resizing a delay cell for slew takes hold away again, so hold is repaired
+# once more with buffers only.
 repair_design {*}$repair_design_options
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 legalize
 check_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/8_congestion_repaired.rpt
