@@ -224,7 +224,7 @@ source flow/scan.tcl
 
 # Repair setup at SS and hold at FF
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+repair_slew
 legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
@@ -235,7 +235,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 set_dont_use $hold_cells
 
 # Mend the slew of delay cells that drive long wires
-repair_design {*}$repair_design_options
+repair_slew
 legalize
 check_placement
 

@@ -36,4 +36,7 @@ report_tns -max
 report_tns -min
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $::env(STAGE_DIR)/9_final_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast > $::env(STAGE_DIR)/9_final_hold.txt
+
+# Judge slew and load with the test pins free, as sign-off does
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/9_final_drv.txt

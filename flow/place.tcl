@@ -35,10 +35,8 @@ set scan_step stitch
 source flow/scan.tcl
 
 # Buffer scan_en and repair slew and load
-# scan_en is held by case analysis in the functional SDC, and the repair
-# options from the layout hooks let it have its buffer tree.
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+repair_slew
 
 # Legalize and repair setup
 detailed_placement

@@ -14,7 +14,7 @@ report_worst_slack -min
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design {*}$repair_design_options
+repair_slew
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -23,7 +23,7 @@ set_dont_use $hold_cells
 # Mend the slew of delay cells that drive long wires
 # Resizing a delay cell for slew takes hold away again, so hold is repaired
 # once more with buffers only.
-repair_design {*}$repair_design_options
+repair_slew
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 legalize
 check_placement

@@ -93,10 +93,9 @@ set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
 # Timing repair
-# Slew and load repair keeps 10% of each limit in hand, because sign-off's
-# extraction read the routed scan_en tree up to 0.5% over the slew limit
-# where repair had left it just under. Setup is repaired to 100 ps on
-# estimates, which left the routed layout 80 ps or more at SS in sign-off.
+# Slew and load repair keeps 10% of each limit in hand against the change
+# from estimates to extraction. Setup is repaired to 100 ps on estimates,
+# which left the routed layout 80 ps or more at SS in sign-off.
 # Hold is repaired to 10 ps. Hold repair may also use
 # the kit's delay cells and RVT buffers, which give several times the delay of
 # an LVT buffer in one cell. The specification bounds only the SLVT share.
@@ -209,6 +208,17 @@ proc legalize {} {
   }
   detailed_placement
   foreach blockage $held { odb::dbBlockage_destroy $blockage }
+}
+
+# Repair slew, load and fanout, the test pins' nets included
+# scan_en and test_mode are held by case analysis in functional mode, where
+# the timer gives their nets no slew, so repair would pass over them.
+# Sign-off judges their slew, so they are repaired as plain nets.
+proc repair_slew {} {
+  set test_pins [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_pins
+  repair_design {*}$::repair_design_options
+  set_case_analysis 0 $test_pins
 }
 
 # Write a stage as database and DEF
