@@ -337,7 +337,7 @@ floorplan stage sums the netlist's cells and macros, sizes revision A's core
 for 41% utilization with a width of 1.7 times the height, and adds a 2.16 um
 margin on each side for the pins and the grid's edge. The outline joined the
 limits at RTL freeze, as revision A at most 23,800 um2 and revision B at most
-88% of revision A's height. With the netlist of run 007:
+88% of revision A's height. With the netlist of run 009:
 
 .. list-table::
    :header-rows: 1
@@ -434,8 +434,11 @@ The carrier input registers sit behind two clock gates, which put them at
 the mean arrival. Their inputs have no minimum input delay, and the hold
 check launches at the early arrival and captures at the late one, which the
 5% derate sets about 15 ps apart at FF. Each of the two gates is therefore
-hung one level higher in the tree, which clocks the registers 13 to 15 ps
-ahead of the mean at FF, well inside the port skew bound of 50 ps. The tree
+hung higher in the tree, one level at a time, until the registers' mean
+stands at least 12 ps ahead of the tree's at FF, as long as no register
+stands more than 40 ps ahead at SS, 10 ps inside the port skew bound of
+50 ps. In run 009 they stand 17.2 ps ahead at FF in revision A and 6.1 ps
+in revision B, where a second step would have put one 50.7 ps ahead at SS. The tree
 builder balances the tree to 15 ps, so that consecutive stages behind
 different gates need few hold buffers. ``make clock-report`` measures
 skew and insertion delay over every sink, macros included, and the run records

@@ -8,3 +8,8 @@ run,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold,overflow,drc
 005-core-mesh,2026-12-22,power grid rev A,2,,,,,,,0
 006-signoff-reva-revb,2026-12-22,sign-off rev A,2,50088,11360.2,92.4,0,+5.0 FF,0,0
 006-signoff-reva-revb,2026-12-22,sign-off rev B,2,48887,11252.8,86.6,0,+5.6 FF,0,0
+007-mutant-survivors,2026-12-22,bench and mutants,2,33426,,,,,,
+008-outline-and-hold,2026-12-22,sign-off rev A,2,43368,6678.3,143.6,0,+9.2 FF,0,0
+008-outline-and-hold,2026-12-22,sign-off rev B (electrical failed),2,43390,6684.4,130.8,0,+5.9 FF,0,0
+009-release-1.0,2026-12-22,sign-off rev A,2,43673,6713.9,137.2,0,+9.5 FF,0,0
+009-release-1.0,2026-12-22,sign-off rev B,2,44200,6730.3,110.2,0,+9.5 FF,0,0

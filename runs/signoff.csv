@@ -1,31 +1,31 @@
 name,figure,value
 nancy_dam_reva,bench_latency_max_cycles,8
 nancy_dam_reva,bench_submessages_per_kcycle,2000
-nancy_dam_reva,cell_area_um2,7267.07
+nancy_dam_reva,cell_area_um2,6713.9
 nancy_dam_reva,core_area_um2,22426.8
 nancy_dam_reva,die_area_um2,23788
 nancy_dam_reva,excepted_endpoints,676
 nancy_dam_reva,exceptions,16
-nancy_dam_reva,hold_slack_ns,0.004991
+nancy_dam_reva,hold_slack_ns,0.009529
 nancy_dam_reva,max_delays_ns,1.8
 nancy_dam_reva,period_ns,1
-nancy_dam_reva,power_mw,90.4614
-nancy_dam_reva,setup_slack_ns,0.092442
+nancy_dam_reva,power_mw,89.9876
+nancy_dam_reva,setup_slack_ns,0.137153
 nancy_dam_reva,synth_cells,33426
 nancy_dam_reva,timed_endpoints,45169
-nancy_dam_reva,wire_length_um,452868
+nancy_dam_reva,wire_length_um,455397
 nancy_dam_revb,bench_latency_max_cycles,8
 nancy_dam_revb,bench_submessages_per_kcycle,2000
-nancy_dam_revb,cell_area_um2,7159.71
-nancy_dam_revb,core_area_um2,19716.5
-nancy_dam_revb,die_area_um2,21018.2
+nancy_dam_revb,cell_area_um2,6730.35
+nancy_dam_revb,core_area_um2,19610.2
+nancy_dam_revb,die_area_um2,20909.5
 nancy_dam_revb,excepted_endpoints,676
 nancy_dam_revb,exceptions,16
-nancy_dam_revb,hold_slack_ns,0.005644
+nancy_dam_revb,hold_slack_ns,0.009497
 nancy_dam_revb,max_delays_ns,1.8
 nancy_dam_revb,period_ns,1
-nancy_dam_revb,power_mw,90.31
-nancy_dam_revb,setup_slack_ns,0.086621
+nancy_dam_revb,power_mw,89.9799
+nancy_dam_revb,setup_slack_ns,0.110159
 nancy_dam_revb,synth_cells,33426
 nancy_dam_revb,timed_endpoints,45169
-nancy_dam_revb,wire_length_um,449755
+nancy_dam_revb,wire_length_um,453895

@@ -1,0 +1,279 @@
+Nancy-DAM integration notes
+===========================
+
+Nancy-DAM is delivered as two hard blocks from one netlist. Revision A fills
+the full outline and ships in the current stepping. Revision B is the same
+placement on an outline 53 rows lower, because the completion-event engine
+north of it takes the top 12% of the height in the next stepping. This page
+tells you what you need to place either revision in the chip: the outline,
+the pins, the supplies, the clocks and the budgets that the block's timing
+assumes of you. The ports themselves are specified in the Nancy-DAM
+interface, and the figures below name the run that measured them.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Die (um)
+     - 201.15 x 118.26
+     - 201.15 x 103.95
+   * - Die area (um2)
+     - 23,788
+     - 20,910
+   * - Core (um), 2.16 um inside the die
+     - 196.83 x 113.94 (422 rows)
+     - 196.83 x 99.63 (369 rows)
+   * - Macros
+     - 12, in one row on the core's south edge
+     - the same, in the same places
+
+Revision B gives up the top 53 rows of revision A's core (14.31 um, the
+fewest whole rows that cover 12% of 118.26 um). In revision A a placement
+blockage covers those rows, so no cell of either revision stands there, and
+in revision A the strip carries only the wires to the north pins and the
+supply mesh. The hand-off views of each revision are built by
+``make views`` into ``build/views/reva`` and ``build/views/revb``: GDS, LEF
+abstract, netlist with and without physical cells, SPEF and Liberty at SS,
+TT and FF, and the SDC of each mode.
+
+Pins
+----
+
+Every pin is placed from the pin order, ``flow/pin_order.txt``, which gives
+each bus its edge, layer, pitch and first position, bit 0 first. West, east
+and south pins stand at the same place on the same layer in both revisions.
+North pins keep their x positions and move down with the edge, by 14.31 um.
+Positions are in um from the die's south-west corner, along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer, pitch
+     - From, to (um)
+   * - West
+     - ``car_valid``, ``car_ready``, ``car_sop``, ``car_eop``,
+       ``car_bytes[6:0]``, ``car_data[255:0]`` (267)
+     - M4, 0.096
+     - y 39.228 to 64.764
+   * - West
+     - ``car_data[511:256]`` (256)
+     - M6, 0.128
+     - y 35.664 to 68.304
+   * - East
+     - ``wr_valid[1:0]``, ``wr_ready``, ``wr_mask[13:0]``,
+       ``wr_addr[89:0]``, ``wr_data[447:0]`` (555)
+     - M4, 0.096
+     - y 25.404 to 78.588
+   * - East
+     - ``wr_data[895:448]`` (448)
+     - M6, 0.128
+     - y 23.376 to 80.592
+   * - North
+     - ``cpl_valid``, ``cpl_ready``, ``cpl_event[63:0]`` (66)
+     - M5, 0.192
+     - x 94.332 to 106.812
+   * - South
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[63:0]``,
+       ``scan_en`` (91)
+     - M5, 0.096
+     - x 4.380 to 13.020
+   * - South
+     - ``hrdata[63:0]``, ``hreadyout``, ``hresp``, ``test_mode``,
+       ``scan_in[11:0]``, ``scan_out[11:0]`` (91)
+     - M7, 0.128
+     - x 2.960 to 14.480
+   * - South
+     - ``clk``, ``rst_n``
+     - M5
+     - x 90.012 and 90.396
+
+The west and east pins lie between 23.4 and 80.6 um, below revision B's core
+top at 101.79 um. Two layers share each band, so a bus on M4 and a bus on M6
+overlap along the edge. ``htrans[0]`` is read by nothing, because the slave
+treats sequential and non-sequential transfers alike.
+
+Layers and supplies
+-------------------
+
+Signals use M1 to M7 inside the block, and its pins are on M4 to M7. M8 and
+M9 carry power. The block's supply pins are its M9 straps, which run north
+to south over the whole die: 1.2 um wide, one pair every 6.48 um, with VDD
+and VSS alternating 3.24 um apart. Connect the parent's supply to these
+straps from above, across their whole length where you can. The LEF abstract
+obstructs M1 to M8 except around the pins, and leaves M9 open but for the
+straps.
+
+The specification allows 2% of static IR drop per rail. In a chip the drops
+of the parent grid and of the block add, so the block's own drop is what it
+takes of that 2%. The sign-off's drop of each revision, fed at every M9
+strap and with 3 mW for each 256x32 macro and 4 mW for each 128x64 macro, is
+6.16 mV (0.88%) in both revisions (run 009). The project's own estimate,
+which takes the default activity of the inputs, reads 1.46% in revision A and
+1.47% in revision B on VSS. Hold the parent's own drop at the block's M9
+straps under 0.5%, so that the two add to less than 2% with either figure.
+
+Clocks
+------
+
+``clk`` enters at the south pin in the gap at the centre of the macro row,
+and its tree spans the die. ``hclk`` enters in the south-west corner and its
+tree stays there with the AHB-Lite slave. The port budgets of the SDC count
+from each clock's mean arrival at the block's registers, not from the clock
+pin. When you budget a path into or out of the block, add the mean insertion
+delay below to the clock at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Mean insertion (A)
+     - Spread (A)
+     - Mean insertion (B)
+     - Spread (B)
+   * - ``clk``, SS
+     - 284.4 ps
+     - 250.9 to 301.4 ps
+     - 271.3 ps
+     - 247.5 to 286.4 ps
+   * - ``clk``, FF
+     - 160.7 ps
+     - 141.7 to 170.9 ps
+     - 153.4 ps
+     - 142.9 to 167.1 ps
+   * - ``hclk``, SS
+     - 79.3 ps
+     - 78.4 to 80.4 ps
+     - 79.6 ps
+     - 78.9 to 80.4 ps
+   * - ``hclk``, FF
+     - 45.3 ps
+     - 44.4 to 46.3 ps
+     - 45.5 ps
+     - 44.6 to 46.2 ps
+
+The spread of ``clk`` is wider than the tree's own skew on purpose. The
+carrier input registers are clocked ahead of the mean, so that their inputs
+meet hold with no minimum input delay, and they make the early end of the
+spread. The macros' clock pins hang on the register tree and arrive 11 to
+14 ps after the registers' mean at SS and 9 to 12 ps after it at FF. ``make clock-report`` gives these figures for the
+current layout. Those above are of run 009's layouts, over the register
+clock pins, with the flow's own extraction.
+
+Port budgets
+------------
+
+The block's SDC (``constraints/func.sdc``, and the self-contained copy that
+``make views`` writes) assumes the following of you. Delays count from the
+clock's mean arrival inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``car_*`` (west)
+     - ``clk``
+     - 400 ps, 0 ps
+     - 400 ps, 0 ps
+   * - ``wr_*`` (east)
+     - ``clk``
+     - 450 ps, 0 ps
+     - 450 ps, 0 ps
+   * - ``cpl_*`` (north)
+     - ``clk``
+     - 400 ps, 0 ps
+     - 400 ps, 0 ps
+   * - AHB-Lite (south)
+     - ``hclk``
+     - 1.1 ns, 0 ns
+     - 1.2 ns, 0 ns
+   * - ``scan_in``, ``scan_out``, functional mode
+     - ``clk`` (chains 0 to 10), ``hclk`` (chain 11)
+     - 500 ps, 0 ps
+     - 500 ps, 0 ps
+   * - ``scan_in``, ``scan_out``, shift mode
+     - the same, at 100 MHz
+     - 4 ns, 0 ns
+     - 4 ns, 0 ns
+
+Every input is driven by the equivalent of a ``BUFx4_ASAP7_75t_R`` and every
+output sees 5 fF. The minimum delays of 0 mean that an input may change at
+the mean clock arrival and that an output may be sampled then: hold at every
+port is met inside the block, and you need no hold margin of your own at its
+pins. ``rst_n`` and ``hresetn`` are asynchronous and reach only their reset
+synchronizers. The Liberty models of ``make views`` give the same arcs from
+the block's clock pins, and every arc through an SRAM rests on the SRAMs'
+typical-only Liberty, so its figures are estimates.
+
+Resets
+------
+
+Each domain has its own active-low reset, synchronized inside the block, and
+either may be asserted and released at any time, alone. Hold ``rst_n`` low for
+at least 8 ``clk`` cycles and ``hresetn`` for at least 4 ``hclk`` cycles, with
+the clocks running. The core is in reset from the second ``clk`` edge after
+``rst_n`` falls until the second edge after it rises, and the fabric side
+likewise on ``hclk``. While the core is in reset, ``car_ready``,
+``wr_valid`` and ``cpl_valid`` are low and table transfers end with an ERROR
+response. While the fabric side is in reset, ``hreadyout`` is low. What each
+reset clears and keeps is given in the Nancy-DAM interface.
+
+Scan
+----
+
+Scan has 12 chains. Chains 0 to 10 shift on ``clk`` and chain 11 on ``hclk``,
+each from ``scan_in[i]`` to ``scan_out[i]``. Raise ``scan_en`` to shift and
+hold ``test_mode`` high throughout test: it bypasses the reset synchronizers,
+so that ``rst_n`` and ``hresetn`` control their domains directly, and
+``scan_en`` opens every clock gate. Shift at 100 MHz or slower. Every scan
+flop passes its inverted output on, so a chain of odd length inverts the
+pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops (both revisions)
+   * - 0 to 9
+     - ``clk``
+     - 922 each
+   * - 10
+     - ``clk``
+     - 923
+   * - 11
+     - ``hclk``
+     - 195
+
+The chains are stitched by location and then, once the clock tree stands,
+again leaf by leaf of the tree, so the order of flops in each chain differs
+between the revisions. ``build/revX/scan_chains_cts.txt`` lists each chain in
+shift order for the test program.
+
+What was not checked
+--------------------
+
+- The SRAMs have a typical-only Liberty. Every timing figure through them,
+  in the sign-off and in the Liberty views, is an estimate with a 10% derate.
+- Current density. The kit's LEF gives no current limits, so neither the
+  block's wires nor its supply straps were held to one.
+- DRC. The sign-off runs the kit's rules on a sample of windows of each
+  layout, not on the whole die.
+- The port budgets were checked against the block's own SDC, not against a
+  parent's timing. Flat timing with the parent was not run.
+- The Liberty models leave out the bounds on the paths between ``clk`` and
+  ``hclk``, which the block's own SDC sets with ``set_max_delay``, so they
+  may read those paths too tight. Every such path ends on a synchronizer or
+  on held data inside the block, so the parent need not time them.
+- Bus pins in the Liberty models carry no input capacitance. Take pin loads
+  from the netlist and the SPEF.
