@@ -7,11 +7,11 @@ EQUIVALENCE := eqcheck
 SYNTH_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
 MACRO_LIBS := $(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-# Synthesize: $(call synthesize,FOLDER,LANES)
+# Synthesize: $(call synthesize,FOLDER,LANES[,SOURCES])
 define synthesize
 	@mkdir -p $(1)
 	@echo "synthesis: LANES=$(2) into $(1)"
-	$(SYNTHESIS) tools/synth.tcl $(1) $(2) $(FUNC_SDC) $(RTL) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+	$(SYNTHESIS) tools/synth.tcl $(1) $(2) $(FUNC_SDC) $(or $(3),$(RTL)) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(1)/synth.log
 endef
 
