@@ -135,7 +135,12 @@ $(1)/9_final.sum: $(1)/8_route.odb flow/final.tcl flow/settings.tcl FORCE
 $(1)/final.def: $(1)/9_final.sum
 	$$(call layout,flow/final.tcl,$(1),$$(NETLIST),$(1)/9_final.log)
 
+$$(eval $$(call stream_gds,$(1)))
+endef
+
+# Merged GDS of a routed layout: $(call stream_gds,FOLDER)
 # The fakerams have no layout in the kit, so they stay empty cells.
+define stream_gds
 $(1)/final.gds: $(1)/final.def
 	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(KIT)/KLayout/asap7.lyt \
 	  --output $(1)/klayout.lyt --lef-files $$(STREAM_LEFS) --reference-dir $(1)
@@ -279,5 +284,8 @@ ci:
 # Netlist checks of the project
 include tests/checks.mk
 
-# Hand-off views of both revisions
+# Release 1.1: the ECO of both revisions
+include flow/eco.mk
+
+# Hand-off views of both revisions, from the ECO's layouts
 include flow/views.mk

@@ -3,8 +3,9 @@ Nancy-DAM interface
 
 Nancy-DAM receives carrier packets on a 512-bit flit stream, splits them into
 submessages, looks up each submessage's tag, checks it against its window and
-issues one write request per submessage. Flagged submessages count towards a
-per-window completion counter, and threshold crossings, tag misses and bounds
+issues one write request per submessage. Flagged submessages, and every
+submessage to a window set to count all, count towards a per-window completion
+counter, and threshold crossings, tag misses and bounds
 faults leave as completion events. Software loads the tables over AHB-Lite.
 
 This page gives everything that is seen at the ports and in the registers.
@@ -229,36 +230,68 @@ east port and no event is ever dropped.
 Submessage outcome
 ------------------
 
-Each submessage is judged in this order, and the first rule that applies
-decides:
+Each submessage is judged by the first row of this table that applies.
 
-1. Malformed carrier (see above): bounds fault.
-2. No way of the tag's set holds a valid entry with the tag: tag miss.
-3. The window entry is not valid, has no write permission, the length is over
-   56, offset bits 2:0 are not zero, or offset + length exceeds the window
-   size: bounds fault.
-4. Otherwise the submessage is good. With a length above 0 it issues a write
-   request. With the completion flag set it counts.
+.. list-table:: Submessage outcome
+   :header-rows: 1
 
-A faulted or missed submessage issues no write and does not count. The window
+   * - Row
+     - Condition
+     - Event
+     - Write request
+     - Counts
+   * - 1
+     - Malformed carrier (see above)
+     - bounds fault
+     - no
+     - no
+   * - 2
+     - No way of the tag's set holds a valid entry with the tag
+     - tag miss
+     - no
+     - no
+   * - 3
+     - The window entry is not valid, has no write permission, the length is
+       over 56, offset bits 2:0 are not zero, or offset + length exceeds the
+       window size
+     - bounds fault
+     - no
+     - no
+   * - 4
+     - Good, with the completion flag set
+     - crossing, if the count reaches the threshold
+     - if the length is above 0
+     - yes
+   * - 5
+     - Good, flag clear, window entry bit 54 (count every submessage) set
+     - crossing, if the count reaches the threshold
+     - if the length is above 0
+     - yes
+   * - 6
+     - Good, flag clear, window entry bit 54 clear
+     - none
+     - if the length is above 0
+     - no
+
+The window
 size is compared in bytes (size field times 4096) against offset + length,
 computed without overflow.
 
 Counting and threshold crossings
 --------------------------------
 
-Each good flagged submessage adds one to its window's count, modulo
+Each good submessage that counts adds one to its window's count, modulo
 2\ :sup:`32`. A threshold crossing event is raised by the increment that makes
 the count equal to the threshold, counted without wrap-around. A threshold of 0
 never crosses, and a rewrite of the count or threshold raises no event of its
-own. Two flagged submessages to one window in one pair are counted in carrier
+own. Two counting submessages to one window in one pair are counted in carrier
 order: lane 0 first, then lane 1, and the crossing (if any) is the event of
 the submessage whose increment reached the threshold.
 
 Counter updates are exact under every interleaving of traffic and table
-writes. In particular, back-to-back flagged submessages to one window, a
+writes. In particular, back-to-back counting submessages to one window, a
 submessage that waits while an earlier one to the same window is written back,
-and a counter or threshold write just ahead of flagged traffic are all counted
+and a counter or threshold write just ahead of counting traffic are all counted
 as if processed one at a time in carrier order.
 
 AHB-Lite slave (south)
@@ -373,12 +406,21 @@ wins. Software keeps the tags of a set distinct.
      - base address bits 44:12
    * - 53:33
      - size in 4 KB pages
-   * - 61:54
+   * - 54
+     - count every submessage
+   * - 61:55
      - reserved, stored as written
    * - 62
      - write permission
    * - 63
      - valid
+
+With bit 54 set, every good submessage to the window counts, whether its
+completion flag is set or not. With it clear, only flagged submessages count.
+A window write that sets or clears the bit takes effect at its point in the
+stream, like any other table write. Release 1.0's layouts lack the bit: in
+them bit 54 is reserved, stored as written, and only flagged submessages
+count. The bit is added to both revisions by the ECO of release 1.1.
 
 .. list-table:: Counter entry
    :header-rows: 1
@@ -466,7 +508,7 @@ The outcomes where requests meet on one resource are then these.
    * - A table write and traffic to the same tag, window or counter entry
      - The traffic before the access's point sees the old entry, the traffic
        after it the new one.
-   * - A count or threshold write and flagged traffic to that window
+   * - A count or threshold write and counting traffic to that window
      - The write replaces the field at its point. Later increments add to the
        written count and compare against the written threshold.
    * - A table read and traffic

@@ -32,6 +32,16 @@ step "bench revision B" signoff run signoff/nancy_dam_revb.toml --only lock,desi
 step "mutants" signoff run signoff/nancy_dam_reva.toml --only mutants --out build/signoff/ci-mutants
 step "coverage" signoff run signoff/nancy_dam_reva.toml --only coverage --out build/signoff/ci-coverage
 
+# Release 1.1: the patched copy's bench, mutants, coverage and hand mutants
+step "ECO: patched sources" make eco-source
+step "ECO: bench of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only lock,design,bench \
+  --out build/signoff/ci-eco-bench
+step "ECO: mutants of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only mutants \
+  --out build/signoff/ci-eco-mutants
+step "ECO: coverage of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only coverage \
+  --out build/signoff/ci-eco-coverage
+step "ECO: hand mutants of the changed logic" make eco-mutants
+
 # Unit benches
 for script in tests/unit/run_*.sh; do
   step "unit $(basename "$script" .sh)" bash "$script"
@@ -50,6 +60,10 @@ step "scan shift through every chain" make scan-sim
 step "scan shift rejects swapped scan connections" make test-scan-sim
 step "no control output unknown after reset" make xprop-sim
 step "reset check rejects a register without reset" make test-xprop-sim
+
+# Release 1.1: the ECO's difference on the placed revision A
+step "ECO: difference on the placed revision A" make eco-ci-patch
+step "ECO: patch check rejects a damaged patch" make test-eco-patch
 
 for name in "${failures[@]}"; do
   echo "ci: failed: $name"
