@@ -66,6 +66,30 @@ set note "/* Arcs through the SRAM macros ([join $macro_masters {, }]) rest on\
 if {![regsub -line {^library \([^)]*\) \{$} $text "&\n  $note" text]} {
   error "$model has no library group"
 }
+
+# Drop the zero capacitance of each bus group
+# The model writer gives every bus group a capacitance of 0, while each bit
+# carries its own pin and wire load. A reader that lets the bus value stand
+# for its bits would see no load from this block on the whole bus.
+set lines {}
+set bus ""
+set dropped {}
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*bus\s*\(\s*"?([^")]+)"?\s*\)\s*\{$} $line -> name]} {
+    set bus $name
+  } elseif {[regexp {^\s*pin\s*\(} $line]} {
+    set bus ""
+  } elseif {$bus ne "" && [regexp {^\s*capacitance\s*:\s*(\S+)\s*;$} $line -> value]
+            && [string is double -strict $value] && $value == 0} {
+    lappend dropped $bus
+    continue
+  }
+  lappend lines $line
+}
+set text [join $lines "\n"]
+puts "bus capacitance of 0 dropped: [join $dropped {, }]"
+
+# Save the model
 set lib_out [open $model w]
 puts -nonewline $lib_out $text
 close $lib_out

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Nancy-DAM view check"""
 import argparse
+import math
 import re
 import sys
 
@@ -388,6 +389,51 @@ def liberty_ports(path, library, design):
     return ports, supplies
 
 
+def read_capacitance(path, group, name, inherited=None):
+    """The group's own capacitance, or the inherited one where it has none."""
+    text = group.attributes.get("capacitance")
+    if text is None:
+        return inherited
+    try:
+        value = float(text)
+    except ValueError:
+        raise ParseError(f"{path}:{group.line}: {name}: cannot read capacitance '{text}'")
+    if not math.isfinite(value):
+        raise ParseError(f"{path}:{group.line}: {name}: cannot read capacitance '{text}'")
+    return value
+
+
+def input_loads(path, library, design):
+    """Capacitance of every input pin and input bus bit, and the capacitance of each input bus."""
+    cell = [cell for cell in library.children("cell") if cell.name() == design][0]
+    types = {group.name(): group.attributes for group in library.children("type")}
+    loads, buses = {}, {}
+    for pin in cell.children("pin"):
+        if pin.attributes.get("direction") == "input":
+            loads[pin.name()] = read_capacitance(path, pin, pin.name())
+    for bus in cell.children("bus"):
+        bus_type = types.get(bus.attributes.get("bus_type"))
+        if bus_type is None:
+            raise ParseError(f"{path}:{bus.line}: bus {bus.name()} has no known bus_type")
+        low, high = sorted(int(bus_type[key]) for key in ("bit_from", "bit_to"))
+        direction = bus.attributes.get("direction")
+        bus_load = read_capacitance(path, bus, bus.name())
+        if direction == "input":
+            buses[bus.name()] = bus_load
+        members = {member.name(): member for member in bus.children("pin")}
+
+        # A bit without a pin group of its own takes the bus's attributes
+        for bit in range(low, high + 1):
+            name = f"{bus.name()}[{bit}]"
+            member = members.get(name)
+            if member is None:
+                if direction == "input":
+                    loads[name] = bus_load
+            elif member.attributes.get("direction", direction) == "input":
+                loads[name] = read_capacitance(path, member, name, bus_load)
+    return loads, buses
+
+
 def netlist_ports(path, design):
     """{name: (direction, width, msb, lsb)} from the module's header and declarations."""
     text = read_text(path)
@@ -577,6 +623,16 @@ def check_timing(check, liberty_path, library, comments, netlists, design, lef):
                      f"with their directions and widths",
                      [f"not in the Liberty: {name}" for name in missing]
                      + [f"not in the netlist: {name}" for name in extra] + differ)
+
+    # Input loads
+    loads, buses = input_loads(liberty_path, library, design)
+    bare = [f"{name}: no capacitance" if load is None else f"{name}: capacitance {load:g}"
+            for name, load in loads.items() if load is None or load <= 0]
+    bare += [f"{name}: bus capacitance {load:g}, which a reader can take for every bit"
+             for name, load in buses.items() if load is not None and load <= 0]
+    check.expect(not bare, f"{label} gives its {len(loads)} input pins and bus bits a capacitance above 0",
+                 bare)
+
     lef_supplies = {name: pin["use"] for name, pin in lef["pins"].items() if pin["use"] in SUPPLY_USES}
     expected = {name: "primary_power" if use == "POWER" else "primary_ground" for name, use in lef_supplies.items()}
     check.expect(supplies == expected, f"{label} has the LEF's supply pins ({', '.join(sorted(expected))})",
@@ -609,7 +665,7 @@ def main():
             print(f"view check: {path} against the netlists")
             library, comments = read_liberty(path)
             check_timing(check, path, library, comments, netlists, arguments.design, lef)
-    except (ParseError, ValueError, IndexError) as error:
+    except (ParseError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  cannot read the views: {error}")
         print("view check: stopped")
         sys.exit(2)
