@@ -209,21 +209,34 @@ build/pictures/reva_congestion.png: $(REVA)/final.def scripts/congestion.tcl flo
 	  || (tail -5 $(@D)/congestion_reva.log; exit 1)
 	@tail -2 $(@D)/congestion_reva.log
 
-# Whole sign-off of both revisions, then the project's own checks on the
+# Whole sign-off of every configuration, then the project's own checks on the
 # routed layouts
 # Every stage is rebuilt from content stamps, so a clean checkout runs the
-# whole flow. Each sign-off run takes 15 to 30 minutes. Every step runs, and
-# the target fails at the end if any failed.
+# whole flow and the ECO. The released revisions and the ECO'd ones are each
+# judged at the release bars against the recorded figures, which
+# make signoff-record writes after a change. Each sign-off run takes 15 to 30
+# minutes. Every step runs, and the target fails at the end if any failed.
+SIGNOFF_CONFIGS := reva revb reva_eco revb_eco
 ROUTED_CHECKS := check-floorplan test-check-floorplan test-check-floorplan-revb compare-pins test-compare-pins \
   scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets clock-report ir-drop
 
-signoff: gds gds-revb
+.PHONY: signoff-record
+
+signoff: gds gds-revb eco
 	@status=0; \
-	signoff run signoff/nancy_dam_reva.toml --out build/signoff/reva -j 4 --record || status=1; \
-	signoff run signoff/nancy_dam_revb.toml --out build/signoff/revb -j 4 --record || status=1; \
-	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/nancy_dam_$$config.toml --release --out build/signoff/$$config -j 4 || status=1; \
+	done; \
+	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks check-views test-check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; exit 1; fi; \
-	echo "signoff: both revisions and every own check passed"
+	echo "signoff: every configuration and every own check passed"
+
+signoff-record: gds gds-revb eco
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/nancy_dam_$$config.toml --record --out build/signoff/$$config -j 4 || status=1; \
+	done; \
+	exit $$status
 
 # Equivalence of the synthesized and the placed netlist
 equivalence: build/equivalence/synth/report.json build/equivalence/place/report.json

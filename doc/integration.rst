@@ -41,6 +41,12 @@ supply mesh. The hand-off views of each revision are built by
 abstract, netlist with and without physical cells, SPEF and Liberty at SS,
 TT and FF, and the SDC of each mode.
 
+The views of release 1.1 come from the layouts after its ECO (window entry
+bit 54, see the Nancy-DAM interface), which added 3 cells to each revision
+and moved no released cell. Outline, pins, supplies, clock trees and scan
+chains are those of release 1.0, so every figure on this page holds for both
+releases unless it names run 010. Release 1.0's layouts lack bit 54.
+
 Pins
 ----
 
@@ -275,5 +281,6 @@ What was not checked
   ``hclk``, which the block's own SDC sets with ``set_max_delay``, so they
   may read those paths too tight. Every such path ends on a synchronizer or
   on held data inside the block, so the parent need not time them.
-- Bus pins in the Liberty models carry no input capacitance. Take pin loads
-  from the netlist and the SPEF.
+- The input capacitance in the Liberty models is the layout tool's pin and
+  wire load of each input, bus bits included; it was not compared with a
+  parent's extraction.

@@ -693,3 +693,44 @@ sign-off command runs the same runs from ``design.json``.
        by a transfer in the first cycle after it; receive enable off and on
    * - ``test=random``
      - all of the above mixed, three seeds
+
+ECO of release 1.1
+------------------
+
+Release 1.0 is frozen, so the change of window entry bit 54 ("count every
+submessage", see "Window entry" in the interface document) is made on its
+routed layouts. The RTL, reference model and bench changes are patches in
+``eco/count_every_submessage``. ``make eco`` applies them to a copy under
+``build/eco/source``, synthesizes the copy with the release's script, and runs
+the ECO stage on each revision's released database. The RTL keeps the counting
+condition (flag or bit 54) as a net of its own, so that synthesis leaves it
+whole and the change has one place in the changed netlist.
+
+The difference is found on the netlists, because gate and net names differ
+between two syntheses. ``scripts/eco_diff.py`` simulates the released routed
+netlist and the changed design over 16,384 random patterns, with registers,
+ports and macro outputs as the shared inputs, and lists the inputs of
+registers, clock gates, macros and ports that differ. The nets of the changed
+design that lead to them, and whose values the layout has nowhere, begin at a
+frontier. With the frontier's new sources (each bank's bit 54) held at 0, a
+net behind the frontier takes its release 1.0 function, and where that equals
+a layout net, the loads of the layout net can read the new net instead.
+Replacements are tried nearest the frontier first, and one is kept when it
+leaves fewer wrong patterns and turns no right input wrong, both on the random
+patterns and with each new input inverted. Replacements that later ones make
+needless are dropped, and an added inverter is folded into its driver's
+inverting twin. The patch is then simulated again from scratch, and sign-off
+proves the routed netlist equal to the changed design.
+
+``flow/eco.tcl`` reads the patch, adds and connects the cells, places each at
+the middle of its connections with every released cell locked, clears fill
+only within 3 um and 3 rows of a new cell, and routes the changed nets. Where
+a changed path falls short of the flow's setup margin (100 ps on estimates) or
+of zero hold, only the new cells may be resized or buffered. The stage then
+routes in detail, fills the rows again and writes the DEF, netlist, SPEF and
+GDS. The same script serves both revisions and the next change, whose patches
+go into a folder of their own beside this one. The sign-off configurations
+``signoff/nancy_dam_reva_eco.toml`` and ``signoff/nancy_dam_revb_eco.toml``
+include the revisions' limits, judge the changed design, and hold ports, pins,
+pin order, outline, placement and clock tree frozen against the released
+layouts.

@@ -133,3 +133,18 @@ eco-ci-patch: $(ECO)/ci/patch.txt
 
 test-eco-patch: $(ECO)/ci/patch.txt
 	bash tests/cases/eco_patch_damaged/run.sh $(PLACED_A).v $(ECO_NETLIST) $< $(ECO_LIBERTY)
+
+# Paths through the pins that the ECO moved, before and after it
+# $(call eco_paths_report,REVISION,SIDE,LAYOUT_FOLDER)
+.PHONY: eco-paths
+
+define eco_paths_report
+$(ECO)/paths/$(1)_$(2).txt: $(3)/final.def $(ECO)/$(1)/patch.txt scripts/eco_paths.tcl
+	$$(call layout,scripts/eco_paths.tcl,$(ECO)/paths,$(ECO_NETLIST),$(ECO)/paths/$(1)_$(2).log,LAYOUT_DIR=$(3) ECO_PATCH=$(ECO)/$(1)/patch.txt REPORT=$$@)
+	@grep "worst slack\|paths through" $(ECO)/paths/$(1)_$(2).log
+endef
+
+$(foreach revision,reva revb,$(eval $(call eco_paths_report,$(revision),released,build/$(revision))))
+$(foreach revision,reva revb,$(eval $(call eco_paths_report,$(revision),eco,$(ECO)/$(revision))))
+
+eco-paths: $(foreach revision,reva revb,$(ECO)/paths/$(revision)_released.txt $(ECO)/paths/$(revision)_eco.txt)

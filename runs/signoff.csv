@@ -14,6 +14,21 @@ nancy_dam_reva,setup_slack_ns,0.137153
 nancy_dam_reva,synth_cells,33426
 nancy_dam_reva,timed_endpoints,45169
 nancy_dam_reva,wire_length_um,455397
+nancy_dam_reva_eco,bench_latency_max_cycles,8
+nancy_dam_reva_eco,bench_submessages_per_kcycle,2000
+nancy_dam_reva_eco,cell_area_um2,6714.29
+nancy_dam_reva_eco,core_area_um2,22426.8
+nancy_dam_reva_eco,die_area_um2,23788
+nancy_dam_reva_eco,excepted_endpoints,676
+nancy_dam_reva_eco,exceptions,16
+nancy_dam_reva_eco,hold_slack_ns,0.009529
+nancy_dam_reva_eco,max_delays_ns,1.8
+nancy_dam_reva_eco,period_ns,1
+nancy_dam_reva_eco,power_mw,90.0264
+nancy_dam_reva_eco,setup_slack_ns,0.13715
+nancy_dam_reva_eco,synth_cells,33415
+nancy_dam_reva_eco,timed_endpoints,45169
+nancy_dam_reva_eco,wire_length_um,455509
 nancy_dam_revb,bench_latency_max_cycles,8
 nancy_dam_revb,bench_submessages_per_kcycle,2000
 nancy_dam_revb,cell_area_um2,6730.35
@@ -29,3 +44,18 @@ nancy_dam_revb,setup_slack_ns,0.110159
 nancy_dam_revb,synth_cells,33426
 nancy_dam_revb,timed_endpoints,45169
 nancy_dam_revb,wire_length_um,453895
+nancy_dam_revb_eco,bench_latency_max_cycles,8
+nancy_dam_revb_eco,bench_submessages_per_kcycle,2000
+nancy_dam_revb_eco,cell_area_um2,6730.75
+nancy_dam_revb_eco,core_area_um2,19610.2
+nancy_dam_revb_eco,die_area_um2,20909.5
+nancy_dam_revb_eco,excepted_endpoints,676
+nancy_dam_revb_eco,exceptions,16
+nancy_dam_revb_eco,hold_slack_ns,0.009497
+nancy_dam_revb_eco,max_delays_ns,1.8
+nancy_dam_revb_eco,period_ns,1
+nancy_dam_revb_eco,power_mw,90.0187
+nancy_dam_revb_eco,setup_slack_ns,0.109955
+nancy_dam_revb_eco,synth_cells,33415
+nancy_dam_revb_eco,timed_endpoints,45169
+nancy_dam_revb_eco,wire_length_um,454063

@@ -88,6 +88,13 @@ class Library:
         classes of inputs that may be swapped."""
         if master in self.kinds:
             return self.kinds[master]
+        if master == ASSIGN:
+            pins = {"A": {"direction": "input", "function": None, "clock": False, "bus": False},
+                    "Y": {"direction": "output", "function": "A", "clock": False, "bus": False}}
+            self.kinds[master] = {"logic": True, "cell": {"pins": pins, "stateful": False}, "inputs": ["A"],
+                                  "outputs": {"Y": 0b10}, "code": {"Y": compile("A", master, "eval")},
+                                  "classes": [[0]]}
+            return self.kinds[master]
         cell = self.cells.get(master)
         if cell is None:
             kind = None
@@ -133,7 +140,8 @@ def swap_classes(inputs, outputs):
 
 # Verilog netlists
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhd][0-9a-fA-FxzXZ_]+|\d+|[(){}\[\],;.:]")
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhd][0-9a-fA-FxzXZ_]+|\d+|[(){}\[\],;.:=]")
+ASSIGN = "assign"
 
 
 def tokens(text):
@@ -165,7 +173,7 @@ class Netlist:
             if word in ("input", "output", "inout", "wire"):
                 position = self.declaration(stream, position)
             elif word == "assign":
-                raise EcoError(f"{path}: assign statements are not read")
+                position = self.assignment(stream, position)
             else:
                 position = self.instance(stream, position)
 
@@ -186,6 +194,18 @@ class Netlist:
             if stream[position] == ";":
                 return position + 1
             position += 1
+
+    def assignment(self, stream, position):
+        """An assign statement, kept as a buffer for each bit."""
+        left, position = self.bits(stream, position + 1)
+        if stream[position] != "=":
+            raise EcoError(f"unreadable assign statement to {left[0]}")
+        right, position = self.bits(stream, position + 1)
+        if len(left) != len(right) or stream[position] != ";":
+            raise EcoError(f"assign statement to {left[0]} does not match in width")
+        for target, source in zip(left, right):
+            self.instances[f"assign {target}"] = (ASSIGN, {"A": [source], "Y": [target]})
+        return position + 1
 
     def bits(self, stream, position):
         """One connection expression as a list of bit names, most
@@ -715,8 +735,8 @@ class Eco:
             if inverted:
                 target = self.inverse(target)
             for name, pin in sorted(self.old.loads.get(old_net, [])):
-                if not name:
-                    raise EcoError(f"output {pin} would move to another net")
+                if not name or self.old.instances[name][0] == ASSIGN:
+                    raise EcoError(f"{name or 'output ' + pin} would move to another net")
                 # A scan input keeps the register's own value
                 if not self.old.kind_of(name)["logic"] and (name, pin) not in sink_pins:
                     continue
@@ -831,6 +851,8 @@ class Eco:
             name = driver[0]
             master, connections = self.old.instances[name]
             kind = self.library.kind(master)
+            if master == ASSIGN:
+                continue
             if any(readers.get(connections[output]) for output in kind["outputs"] if output in connections):
                 continue
             removed.add(name)
