@@ -13,3 +13,6 @@ run,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold,overflow,drc
 008-outline-and-hold,2026-12-22,sign-off rev B (electrical failed),2,43390,6684.4,130.8,0,+5.9 FF,0,0
 009-release-1.0,2026-12-22,sign-off rev A,2,43673,6713.9,137.2,0,+9.5 FF,0,0
 009-release-1.0,2026-12-22,sign-off rev B,2,44200,6730.3,110.2,0,+9.5 FF,0,0
+010-release-1.1-eco,2026-12-22,ECO global route rev A (90 copied cells; dropped),2,43720,,-471.7,,,,not routed
+010-release-1.1-eco,2026-12-22,ECO sign-off rev A,2,43676,6714.3,137.2,0,+9.5 FF,0,0
+010-release-1.1-eco,2026-12-22,ECO sign-off rev B,2,44203,6730.8,110.0,0,+9.5 FF,0,0
