@@ -169,8 +169,10 @@ removed or resized, so nothing is listed under ``except``. The project's own
 checks passed on both ECO'd layouts (``make eco-checks``): floorplan, pins
 against release 1.0's layout of the same revision, scan shift through all
 12 chains, reset from X of the changed synthesis and both routed netlists,
-and the Vt share. The hand mutants of the changed line
-(``tests/eco/run_mutants.sh``) all fail the patched bench.
+and the Vt share. The eight hand mutants of the two changed lines
+(``tests/eco/run_mutants.sh``: the bit stuck at 0 or 1, the other bank, bits
+53 and 55, either lane left out, and the OR made an AND) all fail the patched
+bench in its counters, tables and first random runs (281 s at four jobs).
 
 Release runs
 ------------

@@ -16,22 +16,26 @@ start_all=$(date +%s)
 # MUTANT_RUNS lists the bench runs given to each mutant, separated by semicolons
 IFS=';' read -r -a runs <<< "${MUTANT_RUNS:-+test=counters;+test=tables;+test=random +seed=1}"
 
-# Name and right-hand side of each mutant
-line='count_every\[l\] *= *bank_rdata\[s4_window\[l\]\[0\]\]\[54\];'
+# Name, changed line and right-hand side of each mutant
+every_line='count_every\[l\] *= *bank_rdata\[s4_window\[l\]\[0\]\]\[54\];'
+counts_line='counts\[l\] *= *s4_header\[l\]\.flag || count_every\[l\];'
 mutants=(
-  "stuck_at_0|1'b0"
-  "stuck_at_1|1'b1"
-  "bank_inverted|bank_rdata[!s4_window[l][0]][54]"
-  "bit_53|bank_rdata[s4_window[l][0]][53]"
-  "bit_55|bank_rdata[s4_window[l][0]][55]"
-  "lane_1_ignored|l != 1 && bank_rdata[s4_window[l][0]][54]"
-  "lane_0_ignored|l != 0 && bank_rdata[s4_window[l][0]][54]"
+  "stuck_at_0|every|1'b0"
+  "stuck_at_1|every|1'b1"
+  "bank_inverted|every|bank_rdata[!s4_window[l][0]][54]"
+  "bit_53|every|bank_rdata[s4_window[l][0]][53]"
+  "bit_55|every|bank_rdata[s4_window[l][0]][55]"
+  "lane_1_ignored|every|l != 1 && bank_rdata[s4_window[l][0]][54]"
+  "lane_0_ignored|every|l != 0 && bank_rdata[s4_window[l][0]][54]"
+  "or_to_and|counts|s4_header[l].flag && count_every[l]"
 )
 
-if [ "$(grep -c "$line" "$copy/rtl/window_check.sv")" != 1 ]; then
-  echo "the count_every line is not in $copy/rtl/window_check.sv exactly once"
-  exit 1
-fi
+for line in "$every_line" "$counts_line"; do
+  if [ "$(grep -c "$line" "$copy/rtl/window_check.sv")" != 1 ]; then
+    echo "the line '$line' is not in $copy/rtl/window_check.sv exactly once"
+    exit 1
+  fi
+done
 
 # Check the unmutated copy with every run, which also seeds the mutant builds
 echo "baseline: all bench runs on $copy"
@@ -46,8 +50,7 @@ echo "baseline passed in $(( $(date +%s) - start_all )) s"
 survived=0
 broken=0
 for entry in "${mutants[@]}"; do
-  name=${entry%%|*}
-  rhs=${entry#*|}
+  IFS='|' read -r name target rhs <<< "$entry"
   work="$build/$name"
   start=$(date +%s)
 
@@ -55,8 +58,12 @@ for entry in "${mutants[@]}"; do
   rm -rf "$work"
   mkdir -p "$work/copy"
   cp -r "$copy/rtl" "$copy/model" "$copy/tb" "$copy/design.json" "$work/copy/"
-  sed "s#\(count_every\[l\] *= *\)bank_rdata\[s4_window\[l\]\[0\]\]\[54\];#\1${rhs//&/\\&};#" \
-    "$copy/rtl/window_check.sv" > "$work/copy/rtl/window_check.sv"
+  if [ "$target" = counts ]; then
+    pattern='\(counts\[l\] *= *\)s4_header\[l\]\.flag || count_every\[l\];'
+  else
+    pattern='\(count_every\[l\] *= *\)bank_rdata\[s4_window\[l\]\[0\]\]\[54\];'
+  fi
+  sed "s#$pattern#\1${rhs//&/\\&};#" "$copy/rtl/window_check.sv" > "$work/copy/rtl/window_check.sv"
   changed=$(diff "$copy/rtl/window_check.sv" "$work/copy/rtl/window_check.sv" | grep -c '^>')
   if [ "$changed" != 1 ] || ! grep -qF "= $rhs;" "$work/copy/rtl/window_check.sv"; then
     echo "$name: could not apply the mutant"
