@@ -17,6 +17,7 @@ foreach line [split [read $patch] "\n"] {
 close $patch
 puts "eco: [llength $changes] changes in $::env(ECO_PATCH)"
 
+# Let global routing follow the changes
 global_route -start_incremental
 
 # Look up a net of the patch, making the new ones
@@ -27,6 +28,7 @@ proc patch_net {origin name} {
   return [odb::dbNet_create $::block $name]
 }
 
+# Look up a cell of the patch
 proc patch_inst {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} { error "eco: cell $name is not in the layout" }
