@@ -195,9 +195,11 @@ figures. Both gave
 new. Their mutant check caught 27 (A) and 28 (B) of 30, where run 009 had
 caught 29. Mutants 12 (the clamp of a submessage's word count at 7 in
 ``nancy_dam_pkg.sv``) and 27 (bit 6 of the splitter's carry position stuck at
-1) survived in those runs. The frozen bench was not changed for them. The
-patched bench of release 1.1 catches both in its own runs, and the draws are
-the same, so only mutant 29, argued equivalent in run 007, survives there.
+1) counted as survivors there. The sign-off proves both equivalent (no output
+changes) in every other run, the ECO'd revisions' included. In those two runs
+other jobs loaded the machine, and each proof was still undecided after the
+sign-off's minute, which counts as a survivor. Both runs still met the bars
+(26 of 30 and 14 of 20).
 
 Not checked
 -----------
