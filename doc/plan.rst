@@ -727,8 +727,11 @@ the middle of its connections with every released cell locked, clears fill
 only within 3 um and 3 rows of a new cell, and routes the changed nets. Where
 a changed path falls short of the flow's setup margin (100 ps on estimates) or
 of zero hold, only the new cells may be resized or buffered. The stage then
-routes in detail, fills the rows again and writes the DEF, netlist, SPEF and
-GDS. The same script serves both revisions and the next change, whose patches
+routes in detail and judges the changed paths again on extracted parasitics.
+Where they miss zero there, the new cells are repaired on those parasitics
+and routed again; in release 1.1 they met it (A +171.4 ps, B +99.1 ps in the
+flow's extraction), so that round did not run. Last, the stage fills the rows
+again and writes the DEF, netlist, SPEF and GDS. The same script serves both revisions and the next change, whose patches
 go into a folder of their own beside this one. The sign-off configurations
 ``signoff/nancy_dam_reva_eco.toml`` and ``signoff/nancy_dam_revb_eco.toml``
 include the revisions' limits, judge the changed design, and hold ports, pins,

@@ -216,6 +216,46 @@ if {$antenna_count > 0} {
   puts "antenna violations after repair: [check_antennas -report_file $::env(STAGE_DIR)/11_eco_antenna.rpt]"
 }
 
+# Judge the changed paths on extracted parasitics
+# Where they miss, the new cells alone are repaired on those parasitics and
+# routed again.
+foreach {layer ohms} [kit_via_resistance] { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+define_process_corner -ext_model_index 0 X
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+extract_corners $::env(STAGE_DIR)/11_eco_routed.spef
+set setup_slack [changed_slack max slow]
+set hold_slack [changed_slack min fast]
+puts "eco: changed paths after extraction: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+if {$setup_slack < 0 || $hold_slack < 0} {
+  global_route -start_incremental
+  set_dont_touch [get_cells -filter "name !~ eco_*" *]
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 0 -skip_vt_swap -skip_buffer_removal -skip_cell_moves -skip_remap \
+      -skip_gate_cloning -skip_placing_again
+  }
+  if {$hold_slack < 0} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin 0 -hold_missed_only
+    set_dont_use $hold_cells
+  }
+  unset_dont_touch [get_cells *]
+  legalize
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(STAGE_DIR)/11_eco_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  extract_corners $::env(STAGE_DIR)/11_eco_routed.spef
+  set setup_slack [changed_slack max slow]
+  set hold_slack [changed_slack min fast]
+  puts "eco: after repair on extracted parasitics: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+  if {$setup_slack < 0 || $hold_slack < 0} { error "eco: the changed paths still miss after repair" }
+}
+
 # Fill the rows again
 filler_placement $fill_masters
 global_connect
@@ -230,12 +270,7 @@ write_verilog $out/final.v
 puts "saved $out/final.def"
 
 # Extract and time the routed layout
-foreach {layer ohms} [kit_via_resistance] { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/final.spef
-read_spef -corner slow $out/final.spef
-read_spef -corner fast $out/final.spef
+extract_corners $out/final.spef
 check_constrained
 report_worst_slack -max
 report_worst_slack -min
