@@ -201,6 +201,26 @@ other jobs loaded the machine, and each proof was still undecided after the
 sign-off's minute, which counts as a survivor. Both runs still met the bars
 (26 of 30 and 14 of 20).
 
+One make signoff from a clean checkout
+--------------------------------------
+
+One ``make signoff`` was then run on a fresh clone of commit adb7341 (tag
+``v1.1``), with its build folder empty and an empty home folder. It rebuilt
+both revisions and both ECO'd revisions, and their DEFs and patches are byte
+for byte those of the work tree. It signed off all four configurations with
+``--release``, and then ran every own check on the routed layouts, the ECO
+checks and the view checks, each failure case included::
+
+    SIGNOFF PASS nancy_dam_reva: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nancy_dam_revb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nancy_dam_reva_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nancy_dam_revb_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    signoff: every configuration and every own check passed
+
+The clone has no locked limits beside it, so its lock check reads N/A.
+``signoff lock`` in the work tree passes. The whole run took 3 hours 50
+minutes at ``-j 4``, part of it beside a CI run.
+
 Not checked
 -----------
 
