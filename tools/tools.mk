@@ -7,11 +7,11 @@ EQUIVALENCE := eqcheck
 SYNTH_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
 MACRO_LIBS := $(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-# Synthesize: $(call synthesize,FOLDER,LANES[,SOURCES])
+# Synthesize: $(call synthesize,FOLDER,LANES[,SOURCES[,ENVIRONMENT]])
 define synthesize
 	@mkdir -p $(1)
 	@echo "synthesis: LANES=$(2) into $(1)"
-	$(SYNTHESIS) tools/synth.tcl $(1) $(2) $(FUNC_SDC) $(or $(3),$(RTL)) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+	$(4) $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(FUNC_SDC) $(or $(3),$(RTL)) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(1)/synth.log
 endef
 
@@ -22,13 +22,15 @@ define layout
 	$(5) NETLIST=$(3) FUNC_SDC=$(FUNC_SDC) STAGE_DIR=$(2) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT) $(1) > $(4) 2>&1 || (grep -E "Error|ERROR" $(4) | tail -5; exit 1)
 endef
 
-# Prove a netlist equal to the RTL: $(call prove,FOLDER,NETLIST,SYNTH_FOLDER)
+# Prove a netlist equal to the RTL: $(call prove,FOLDER,NETLIST,SYNTH_FOLDER[,SOURCES])
 # The prover refuses linked paths and inputs in its own folder, so it runs in
-# the real folder with its inputs one level down.
+# the real folder with its inputs one level down. It drops the instances of
+# cells without pins that no library defines, such as fill and taps, and
+# counts them on its pass line. It refuses such a cell with pins.
 define prove
 	@rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTHESIS) ref --top nancy_dam $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL) > $(1)/ref.log 2>&1
+	  --remove-port scan_out -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(or $(4),$(RTL)) > $(1)/ref.log 2>&1
 	python3 scripts/drop_port.py $(2) nancy_dam scan_out $(1)/in/net.v
 	cp -r $(3)/stages $(1)/in/stages
 	printf '%s\n' \
