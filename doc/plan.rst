@@ -719,8 +719,12 @@ Replacements are tried nearest the frontier first, and one is kept when it
 leaves fewer wrong patterns and turns no right input wrong, both on the random
 patterns and with each new input inverted. Replacements that later ones make
 needless are dropped, and an added inverter is folded into its driver's
-inverting twin. The patch is then simulated again from scratch, and sign-off
-proves the routed netlist equal to the changed design.
+inverting twin. The patch is then simulated again from scratch. Last,
+``make eco`` proves each ECO'd routed netlist equal to the patched sources
+with the equivalence tool, and stops on a difference or an undecided proof
+before any sign-off run. ``make test-eco-proof`` shows the proof failing on
+a copy of revision B's netlist with one input of a new cell moved (it ends
+undecided, which counts as a failure).
 
 ``flow/eco.tcl`` reads the patch, adds and connects the cells, places each at
 the middle of its connections with every released cell locked, clears fill

@@ -10,10 +10,12 @@ ECO_SOURCE := $(ECO)/source
 ECO_NETLIST := $(ECO)/synth/nancy_dam.v
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
 ECO_LIBERTY := $(SYNTH_LIBS) $(MACRO_LIBS)
+ECO_PROOFS := $(ECO)/proof/reva/report.json $(ECO)/proof/revb/report.json
 
-.PHONY: eco eco-source eco-bench eco-mutants
+.PHONY: eco eco-source eco-bench eco-mutants eco-proof test-eco-proof
 
-eco: $(ECO)/reva/final.gds $(ECO)/revb/final.gds
+eco: $(ECO)/reva/final.gds $(ECO)/revb/final.gds $(ECO_PROOFS)
+eco-proof: $(ECO_PROOFS)
 eco-source: $(ECO_SOURCE)/design.json
 
 # Patched copy of the sources, bench and model
@@ -74,6 +76,14 @@ $(ECO)/$(1)/final.def: $(ECO)/$(1)/eco.sum
 $(ECO)/$(1)/final.v $(ECO)/$(1)/final.odb $(ECO)/$(1)/final.spef: $(ECO)/$(1)/final.def ;
 
 $$(eval $$(call stream_gds,$(ECO)/$(1)))
+
+# Prove the routed netlist equal to the patched sources, with the patched
+# synthesis as hints; the job itself is in tools/tools.mk
+$(ECO)/proof/$(1).sum: $(ECO)/$(1)/final.v $(ECO_RTL) $(ECO_NETLIST) scripts/drop_port.py tools/tools.mk FORCE
+	$$(stamp)
+
+$(ECO)/proof/$(1)/report.json: $(ECO)/proof/$(1).sum
+	$$(call prove,$(ECO)/proof/$(1),$(ECO)/$(1)/final.v,$(ECO)/synth,$(ECO_RTL))
 endef
 
 $(eval $(call eco_revision,reva))
@@ -133,6 +143,17 @@ eco-ci-patch: $(ECO)/ci/patch.txt
 
 test-eco-patch: $(ECO)/ci/patch.txt
 	bash tests/cases/eco_patch_damaged/run.sh $(PLACED_A).v $(ECO_NETLIST) $< $(ECO_LIBERTY)
+
+# The ECO's proof must fail on revision B's routed netlist with an input of a
+# new cell moved; the script writes the damaged copy and makes its proof
+ECO_PROOF_TEST := build/tests/eco_proof_damaged
+
+test-eco-proof: $(ECO)/proof/revb/report.json
+	bash tests/cases/eco_proof_damaged/run.sh $(ECO)/revb/final.v $(ECO)/revb/patch.txt \
+	  $(ECO_PROOF_TEST)/damaged.v $(MAKE) --no-print-directory $(ECO_PROOF_TEST)/proof/report.json
+
+$(ECO_PROOF_TEST)/proof/report.json: $(ECO_PROOF_TEST)/damaged.v
+	$(call prove,$(ECO_PROOF_TEST)/proof,$<,$(ECO)/synth,$(ECO_RTL))
 
 # Paths through the pins that the ECO moved, before and after it
 # $(call eco_paths_report,REVISION,SIDE,LAYOUT_FOLDER)

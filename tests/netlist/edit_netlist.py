@@ -53,6 +53,15 @@ def drop_reset(text, arguments):
     return set_pin(text, arguments.instance, "D", output)
 
 
+def move_pin(text, arguments):
+    # Tie one pin of an instance to the net of another of its pins
+    old = pin_net(text, arguments.instance, arguments.pin).group(1).strip()
+    net = pin_net(text, arguments.instance, arguments.to_pin).group(1)
+    print(f"edit: {arguments.instance} {arguments.pin} taken off {old} and tied to the net of "
+          f"{arguments.to_pin}, {net.strip()}")
+    return set_pin(text, arguments.instance, arguments.pin, net)
+
+
 def force_slvt(text, arguments):
     # Turn every Nth LVT cell into its SLVT twin
     count = 0
@@ -78,12 +87,17 @@ def main():
     scan.add_argument("--positions", type=int, nargs=2, required=True)
     reset = commands.add_parser("drop-reset")
     reset.add_argument("--instance", required=True)
+    move = commands.add_parser("move-pin")
+    move.add_argument("--instance", required=True)
+    move.add_argument("--pin", required=True)
+    move.add_argument("--to-pin", required=True)
     slvt = commands.add_parser("force-slvt")
     slvt.add_argument("--every", type=int, default=3)
     arguments = parser.parse_args()
 
     text = open(arguments.netlist).read()
-    edit = {"swap-scan": swap_scan, "drop-reset": drop_reset, "force-slvt": force_slvt}[arguments.command]
+    edit = {"swap-scan": swap_scan, "drop-reset": drop_reset, "move-pin": move_pin,
+            "force-slvt": force_slvt}[arguments.command]
     changed = edit(text, arguments)
     if changed == text:
         sys.exit("edit: the netlist is unchanged")
