@@ -53,63 +53,72 @@ synth-count: $(NETLIST) build/synth_lanes1/nancy_dam.v
 	@for folder in build/synth_lanes1 $(SYNTH); do \
 	  printf '%-20s %s\n' $$folder "$$(head -4 $$folder/results.txt | tail -3 | tr '\n' ' ')"; done
 
-# Revision A floorplan
-floorplan: $(REVA)/5_scan.odb
+# Floorplan and placement on revision A's outline
+# $(call front_end,FOLDER,NETLIST,ENVIRONMENT,MORE_INPUTS)
+define front_end
+$(1)/1_floorplan.sum: $(2) flow/floorplan.tcl flow/settings.tcl $$(FUNC_SDC) $(4) FORCE
+	$$(stamp)
 
-$(REVA)/1_floorplan.sum: $(NETLIST) flow/floorplan.tcl flow/settings.tcl $(FUNC_SDC) FORCE
-	$(stamp)
+$(1)/1_floorplan.odb: $(1)/1_floorplan.sum
+	$$(call layout,flow/floorplan.tcl,$(1),$(2),$(1)/1_floorplan.log,$(3))
 
-$(REVA)/1_floorplan.odb: $(REVA)/1_floorplan.sum
-	$(call layout,flow/floorplan.tcl,$(REVA),$(NETLIST),$(REVA)/1_floorplan.log)
+$(1)/floorplan.txt: $(1)/1_floorplan.odb ;
 
-$(REVA)/2_macros.sum: $(REVA)/1_floorplan.odb flow/macros.tcl flow/settings.tcl FORCE
-	$(stamp)
+$(1)/2_macros.sum: $(1)/1_floorplan.odb flow/macros.tcl flow/settings.tcl $(4) FORCE
+	$$(stamp)
 
-$(REVA)/2_macros.odb: $(REVA)/2_macros.sum
-	$(call layout,flow/macros.tcl,$(REVA),$(NETLIST),$(REVA)/2_macros.log)
+$(1)/2_macros.odb: $(1)/2_macros.sum
+	$$(call layout,flow/macros.tcl,$(1),$(2),$(1)/2_macros.log,$(3))
 
-$(REVA)/3_pins.sum: $(REVA)/2_macros.odb flow/pins.tcl flow/pin_order.txt flow/settings.tcl FORCE
-	$(stamp)
+$(1)/3_pins.sum: $(1)/2_macros.odb flow/pins.tcl flow/pin_order.txt flow/settings.tcl $(4) FORCE
+	$$(stamp)
 
-$(REVA)/3_pins.odb: $(REVA)/3_pins.sum
-	$(call layout,flow/pins.tcl,$(REVA),$(NETLIST),$(REVA)/3_pins.log)
+$(1)/3_pins.odb: $(1)/3_pins.sum
+	$$(call layout,flow/pins.tcl,$(1),$(2),$(1)/3_pins.log,$(3))
 
-$(REVA)/4_pdn.sum: $(REVA)/3_pins.odb flow/pdn.tcl flow/settings.tcl FORCE
-	$(stamp)
+$(1)/4_pdn.sum: $(1)/3_pins.odb flow/pdn.tcl flow/settings.tcl $(4) FORCE
+	$$(stamp)
 
-$(REVA)/4_pdn.odb: $(REVA)/4_pdn.sum
-	$(call layout,flow/pdn.tcl,$(REVA),$(NETLIST),$(REVA)/4_pdn.log)
+$(1)/4_pdn.odb: $(1)/4_pdn.sum
+	$$(call layout,flow/pdn.tcl,$(1),$(2),$(1)/4_pdn.log,$(3))
 
-$(REVA)/5_scan.sum: $(REVA)/4_pdn.odb flow/scan.tcl flow/settings.tcl FORCE
-	$(stamp)
+$(1)/5_scan.sum: $(1)/4_pdn.odb flow/scan.tcl flow/settings.tcl $(4) FORCE
+	$$(stamp)
 
-$(REVA)/5_scan.odb: $(REVA)/5_scan.sum
-	$(call layout,flow/scan.tcl,$(REVA),$(NETLIST),$(REVA)/5_scan.log,SCAN_STEP=swap)
+$(1)/5_scan.odb: $(1)/5_scan.sum
+	$$(call layout,flow/scan.tcl,$(1),$(2),$(1)/5_scan.log,$(3) SCAN_STEP=swap)
 
-# Revision A placement
-place: $(PLACED_A).odb
+$(1)/6_place.sum: $(1)/5_scan.odb flow/place.tcl flow/scan.tcl flow/settings.tcl $(4) FORCE
+	$$(stamp)
 
-$(PLACED_A).sum: $(REVA)/5_scan.odb flow/place.tcl flow/scan.tcl flow/settings.tcl FORCE
-	$(stamp)
-
-$(PLACED_A).odb: $(PLACED_A).sum
-	$(call layout,flow/place.tcl,$(REVA),$(NETLIST),$(PLACED_A).log)
+$(1)/6_place.odb: $(1)/6_place.sum
+	$$(call layout,flow/place.tcl,$(1),$(2),$(1)/6_place.log,$(3))
 
 # A stage's DEF is written with its database
-$(PLACED_A).def: $(PLACED_A).odb ;
+$(1)/6_place.def: $(1)/6_place.odb ;
+endef
 
-# Revision B, from revision A's placement
+# Revision B's outline, cut from a placement on revision A's
+# $(call outline_b,FOLDER,FULL_OUTLINE_FOLDER,NETLIST,ENVIRONMENT,MORE_INPUTS)
+define outline_b
+$(1)/6_place.sum: $(2)/6_place.odb flow/revb.tcl flow/pdn.tcl flow/settings.tcl $(5) FORCE
+	$$(stamp)
+
+$(1)/6_place.odb: $(1)/6_place.sum
+	$$(call layout,flow/revb.tcl,$(1),$(3),$(1)/6_place.log,$(4) REVA_DIR=$(2))
+
+$(1)/6_place.def: $(1)/6_place.odb ;
+endef
+
+$(eval $(call front_end,$(REVA),$(NETLIST)))
+$(eval $(call outline_b,$(REVB),$(REVA),$(NETLIST)))
+
+floorplan: $(REVA)/5_scan.odb
+place: $(PLACED_A).odb
 place-revb: $(PLACED_B).odb
 
-$(PLACED_B).sum: $(PLACED_A).odb flow/revb.tcl flow/pdn.tcl flow/settings.tcl FORCE
-	$(stamp)
-
-$(PLACED_B).odb: $(PLACED_B).sum
-	$(call layout,flow/revb.tcl,$(REVB),$(NETLIST),$(PLACED_B).log,REVA_DIR=$(REVA))
-
-$(PLACED_B).def: $(PLACED_B).odb ;
-
-# Clock trees, routing, fill and GDS of one revision: $(call back_end,FOLDER)
+# Clock trees, routing, fill and GDS of one revision
+# $(call back_end,FOLDER,NETLIST,ENVIRONMENT,MORE_INPUTS)
 KIT := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -117,23 +126,25 @@ STREAM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
 STREAM_CELLS := $(foreach vt,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 define back_end
-$(1)/7_cts.sum: $(1)/6_place.odb flow/cts.tcl flow/settings.tcl tools/layout_hooks.tcl $$(FUNC_SDC) FORCE
+$(1)/7_cts.sum: $(1)/6_place.odb flow/cts.tcl flow/settings.tcl tools/layout_hooks.tcl $$(FUNC_SDC) $(4) FORCE
 	$$(stamp)
 
 $(1)/7_cts.odb: $(1)/7_cts.sum
-	$$(call layout,flow/cts.tcl,$(1),$$(NETLIST),$(1)/7_cts.log)
+	$$(call layout,flow/cts.tcl,$(1),$(2),$(1)/7_cts.log,$(3))
 
-$(1)/8_route.sum: $(1)/7_cts.odb flow/route.tcl flow/settings.tcl FORCE
+$(1)/8_route.sum: $(1)/7_cts.odb flow/route.tcl flow/settings.tcl $(4) FORCE
 	$$(stamp)
 
 $(1)/8_route.odb: $(1)/8_route.sum
-	$$(call layout,flow/route.tcl,$(1),$$(NETLIST),$(1)/8_route.log)
+	$$(call layout,flow/route.tcl,$(1),$(2),$(1)/8_route.log,$(3))
 
-$(1)/9_final.sum: $(1)/8_route.odb flow/final.tcl flow/settings.tcl FORCE
+$(1)/9_final.sum: $(1)/8_route.odb flow/final.tcl flow/settings.tcl $(4) FORCE
 	$$(stamp)
 
 $(1)/final.def: $(1)/9_final.sum
-	$$(call layout,flow/final.tcl,$(1),$$(NETLIST),$(1)/9_final.log)
+	$$(call layout,flow/final.tcl,$(1),$(2),$(1)/9_final.log,$(3))
+
+$(1)/final.v $(1)/final.odb $(1)/final.spef: $(1)/final.def ;
 
 $$(eval $$(call stream_gds,$(1)))
 endef
@@ -152,8 +163,8 @@ $(1)/final.gds: $(1)/final.def
 	@echo "gds: $$@"
 endef
 
-$(eval $(call back_end,$(REVA)))
-$(eval $(call back_end,$(REVB)))
+$(eval $(call back_end,$(REVA),$(NETLIST)))
+$(eval $(call back_end,$(REVB),$(NETLIST)))
 
 route: $(REVA)/8_route.odb
 gds: $(REVA)/final.gds
@@ -212,31 +223,58 @@ build/pictures/reva_congestion.png: $(REVA)/final.def scripts/congestion.tcl flo
 # Whole sign-off of every configuration, then the project's own checks on the
 # routed layouts
 # Every stage is rebuilt from content stamps, so a clean checkout runs the
-# whole flow and the ECO. The released revisions and the ECO'd ones are each
-# judged at the release bars against the recorded figures, which
-# make signoff-record writes after a change. Each sign-off run takes 15 to 30
-# minutes. Every step runs, and the target fails at the end if any failed.
-SIGNOFF_CONFIGS := reva revb reva_eco revb_eco
+# whole flow, the ECO and the speed grade. Every configuration is judged at
+# the release bars against the recorded figures, which make signoff-record
+# writes after a change. A sign-off run takes 20 to 45 minutes and up to about
+# 20 GB, so two run side by side. Every step runs, and the target fails at the
+# end if any failed.
+SIGNOFF_LANES := "reva reva_eco revb_1100mhz" "revb revb_eco"
 ROUTED_CHECKS := check-floorplan test-check-floorplan test-check-floorplan-revb compare-pins test-compare-pins \
   scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets clock-report ir-drop
 
-.PHONY: signoff-record
+.PHONY: signoff-record check-releases test-check-releases
 
-signoff: gds gds-revb eco
+# Run the configurations of each lane in turn, the lanes side by side:
+# $(call signoff_lanes,OPTION)
+define signoff_lanes
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/nancy_dam_$$config.toml --release --out build/signoff/$$config -j 4 || status=1; \
+	for lane in $(SIGNOFF_LANES); do \
+	  (for config in $$lane; do \
+	    signoff run signoff/nancy_dam_$$config.toml $(1) --out build/signoff/$$config -j 4 \
+	      > build/signoff/$$config.log 2>&1; \
+	    echo "signoff: $$config exit $$?"; tail -1 build/signoff/$$config.log; \
+	  done) & \
 	done; \
-	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks check-views test-check-views || status=1; \
+	wait; \
+	for lane in $(SIGNOFF_LANES); do for config in $$lane; do \
+	  tail -1 build/signoff/$$config.log | grep -q "^SIGNOFF PASS" || status=1; done; done; \
+	exit $$status
+endef
+
+signoff: gds gds-revb eco grade-gds $(GRADE)/design.json
+	@mkdir -p build/signoff
+	@status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks grade-checks check-views test-check-views \
+	  check-releases test-check-releases || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; exit 1; fi; \
 	echo "signoff: every configuration and every own check passed"
 
-signoff-record: gds gds-revb eco
-	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/nancy_dam_$$config.toml --record --out build/signoff/$$config -j 4 || status=1; \
-	done; \
-	exit $$status
+.PHONY: signoff-runs
+signoff-runs:
+	$(call signoff_lanes,--release)
+
+signoff-record: gds gds-revb eco grade-gds $(GRADE)/design.json
+	@mkdir -p build/signoff
+	$(call signoff_lanes,--record)
+
+# Final DEFs of releases 1.0 and 1.1 against those of run 010
+check-releases: $(REVA)/final.def $(REVB)/final.def $(ECO)/reva/final.def $(ECO)/revb/final.def
+	sha256sum --strict -c runs/release-1.1-defs.sha256
+
+# The comparison must reject a changed DEF
+test-check-releases: $(REVA)/final.def
+	bash tests/cases/release_def_changed/run.sh runs/release-1.1-defs.sha256
 
 # Equivalence of the synthesized and the placed netlist
 equivalence: build/equivalence/synth/report.json build/equivalence/place/report.json
@@ -299,6 +337,9 @@ include tests/checks.mk
 
 # Release 1.1: the ECO of both revisions
 include flow/eco.mk
+
+# Release 1.2: revision B at the 1.1 GHz speed grade
+include flow/speed_grade.mk
 
 # Hand-off views of both revisions, from the ECO's layouts
 include flow/views.mk

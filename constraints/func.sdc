@@ -2,8 +2,14 @@
 
 # Units are ps and fF, as in the ASAP7 Liberty.
 
+# Core period
+# The 1.1 GHz speed grade sets CORE_PERIOD_PS to 909. Every I/O delay keeps
+# its value in ps, because the logic outside the block is the same.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} { set core_period $::env(CORE_PERIOD_PS) }
+
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -84,15 +90,16 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[11]}]
 # has a clock to count from.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$fabric 0 [get_ports hresetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Clock crossings
 # Every crossing ends on a two-flop synchronizer or on data held stable until
 # one has passed its qualifier, so hold is cut. The Gray-coded dropped-flit
 # count can step in consecutive clk cycles, so its bits must reach hclk with
-# less skew than one clk period: 800 ps bounds the way into hclk.
+# less skew than one clk period: 800 ps bounds the way into hclk. One core
+# period bounds the way into clk.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -93,8 +93,11 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Clock crossings
 # The functional crossings stay in the netlist. Each ends on a two-flop
-# synchronizer or on held data, so the functional bound applies and hold is cut.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# synchronizer or on held data, so one functional core period bounds each way
+# and hold is cut. The 1.1 GHz speed grade sets CORE_PERIOD_PS to 909.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} { set core_period $::env(CORE_PERIOD_PS) }
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -741,3 +741,130 @@ go into a folder of their own beside this one. The sign-off configurations
 include the revisions' limits, judge the changed design, and hold ports, pins,
 pin order, outline, placement and clock tree frozen against the released
 layouts.
+
+Speed grade of release 1.2
+--------------------------
+
+The next stepping also takes a faster part. Revision B is built a second time
+as a 1.1 GHz speed grade (level ``nancy_dam_revb_1100mhz``), with release
+1.1's function, window entry bit 54 included, in the same slot of the chip:
+the same outline, pins, pin order, supplies and scan chains as revision B, so
+that integration can take either part unchanged. It is a full
+re-implementation from synthesis to GDS. Releases 1.0 and 1.1 stay as they
+are, and make rebuilds their final DEFs byte for byte
+(``make check-releases`` compares them with the digests of run 010's
+clean-checkout run).
+
+Targets
+~~~~~~~
+
+The speed grade's limits are revision B's, with these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision B
+     - Speed grade
+   * - ``clk`` period in ``func``
+     - 1000 ps
+     - 909 ps
+   * - Macro powers for the static IR drop
+     - 3 mW (256x32), 4 mW (128x64)
+     - 3.3 mW and 4.4 mW, scaled with the clock
+
+The I/O delays keep their values in ps, because the logic outside the block
+is unchanged. Scan shift, ``hclk``, the uncertainties, corners, cells, layers,
+outline, the SLVT share and the throughput and latency goals are unchanged.
+
+Budgets
+~~~~~~~
+
+Every functional port path on ``clk`` loses the full 91 ps. The time left
+inside the block, after the outside delay and the 30 ps setup uncertainty,
+is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Inside at 1000 ps
+     - Inside at 909 ps
+   * - ``car_*`` input to a register, register to ``car_ready``
+     - 400 ps
+     - 570 ps
+     - 479 ps
+   * - ``wr_ready`` to a register, register to ``wr_*``
+     - 450 ps
+     - 520 ps
+     - 429 ps
+   * - ``cpl_ready`` to a register, register to ``cpl_*``
+     - 400 ps
+     - 570 ps
+     - 479 ps
+   * - scan ports in ``func``
+     - 500 ps
+     - 470 ps
+     - 379 ps
+
+The bounds that the project sets from the core period follow it:
+``rst_n`` and ``hresetn`` to their synchronizers, and crossings into
+``clk``, are bounded by one core period (909 ps), in both modes. The bound
+into ``hclk`` stays at 800 ps, which is still less than one ``clk`` period,
+as the Gray-coded dropped-flit count needs. Both constraint files read the
+period from ``CORE_PERIOD_PS`` (1000 when it is unset), which the
+speed grade's sign-off configuration and ``flow/settings_1100mhz.tcl`` set.
+
+Build
+~~~~~
+
+``make grade-gds`` builds ``build/revb_1100mhz`` from the ECO's patched copy
+of the sources. Synthesis runs the released script at 909 ps. The floorplan
+stage takes its rows and sites from release 1.0's revision A floorplan rather
+than from its own netlist's area, and the flow then runs as for the released
+revisions: placement on revision A's outline under the strip's blockage,
+revision B's cut, clock trees, repair, routing and fill, each stage reading
+``flow/settings_1100mhz.tcl`` after the released settings. So the macro row,
+pins, power grid and chains come out as revision B's, and the sign-off's
+frozen check holds ports, pins, pin order and outline against release 1.0's
+revision B.
+
+Synthesis at 909 ps gives the same size as at 1000 ps (5,096 um2 of cells
+against 5,102 um2), so the starting utilization on revision B's core is
+46.9% (9,189 um2 of 19,610 um2), as in revision B. The 0.1 point below the
+specification's 47% comes from rounding the outline to whole rows and
+sites.
+
+Clock gates of consecutive stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the released revisions about 3,000 hold buffers sit on paths from one
+pipeline stage to the next behind another clock gate, mostly the payload
+words: a register, an inverter and the next register. The tree builder
+balances the gates' clock pins, but gives each gate a subtree for the spread
+of its own registers, one to three levels deep, and does not balance the
+gated subtrees against each other. Two consecutive stages then stand up to
+40 ps apart at FF, and the derate below their common point adds about 10 ps.
+
+The speed grade takes that skew out at its cause (``stage_gate_leaves`` in
+the settings, ``flow/stage_gates.tcl``):
+
+1. After the tree is built, each gate is joined to the gates whose registers
+   take the data of at least half of its own, through at most two cells.
+   This groups each payload word's four stages with the write port's skid
+   and port words, and each lane's header stages with the event queue.
+2. Each group gets a leaf buffer of its own, fed from above the leaf nearest
+   to it, so that launch and capture share the tree down to that buffer.
+3. Along each group a gate is delayed by pad buffers at its clock pin until
+   its registers are clocked no more than 2 ps at FF before the registers
+   that they feed, latest first, so that a gate is delayed only as far as
+   the chain behind it asks. Gates with registers on a port path keep their
+   place, because the sign-off holds port registers within 5% of the period
+   of the mean arrival.
+4. The routing stage measures again on the global routes, which move the
+   latencies by up to 20 ps, and adds pads where they are needed before it
+   repairs hold.
+
+The released revisions keep their hold buffers. The speed grade's figures
+before and after, by class, are in the run records.

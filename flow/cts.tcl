@@ -106,21 +106,8 @@ set_propagated_clock [all_clocks]
 report_clock_skew
 report_clock_latency
 
-# Latency of a clock pin at a corner, midway between early and late
-proc clock_latency {pin corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-  set at [string first "(clk ^) r " $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
-    error "no clock arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-proc mean_latency {pins corner} {
-  set sum 0.0
-  foreach pin $pins { set sum [expr {$sum + [clock_latency $pin $corner]}] }
-  return [expr {$sum / [llength $pins]}]
-}
+# Read the latency and stage gate procedures
+source flow/stage_gates.tcl
 
 # Clock the carrier input registers ahead of the mean arrival
 # The carrier budget counts from the mean arrival with no minimum input delay.
@@ -217,6 +204,86 @@ for {set step 0} {$step < $carrier_advance_steps && $carrier_mean > $tree_mean -
 }
 read_checked_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# Give the clock gates of consecutive stages a leaf of their own
+# The payload stages and the write port's words go from register to register
+# through one or two cells, each stage behind its own gate, so their hold
+# checks see the skew between two gates' subtrees and the derate below the
+# common point. Gates whose registers feed mostly the registers of another
+# gate are grouped. Each group gets one leaf buffer beside it, fed from above
+# the leaf nearest to it, so that launch and capture part only below it. The
+# tree builder gives each gate a subtree for the spread of its registers, one
+# to three levels deep, so the gates are then delayed along each group.
+proc group_root {parents gate} {
+  while {[dict get $parents $gate] ne $gate} { set gate [dict get $parents $gate] }
+  return $gate
+}
+
+if {$stage_gate_leaves} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $carrier_gates} { lappend gates $inst }
+  }
+  set successors [stage_successors $gates]
+  set parents [dict create]
+  foreach gate $gates { dict set parents $gate $gate }
+  dict for {gate targets} $successors {
+    foreach target $targets { dict set parents [group_root $parents $gate] [group_root $parents $target] }
+  }
+  set groups [dict create]
+  foreach gate $gates { dict lappend groups [group_root $parents $gate] $gate }
+
+  # Feed each group from a leaf buffer of its own
+  set grouped_gates {}
+  set count 0
+  dict for {root members} $groups {
+    if {[llength $members] < 2} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach gate $members {
+      lassign [$gate getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    set best {}
+    set best_distance 1e18
+    foreach gate $members {
+      foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set leaf [$iterm getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]]} continue
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+      }
+    }
+    if {$best eq {}} { error "no leaf buffer above the gates of [$root getName]" }
+    set buffer [odb::dbInst_create $block [$best getMaster] stage_clkbuf_$count]
+    set net [odb::dbNet_create $block stage_clknet_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($centre_x)}] [expr {int($centre_y)}]
+    $buffer setPlacementStatus PLACED
+    foreach gate $members {
+      set clock_pin [$gate findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    puts "stage group $count: [llength $members] gates from [$root getName]"
+    lappend grouped_gates {*}$members
+    incr count
+  }
+  global_connect
+  legalize
+  puts "stage gates: [llength $grouped_gates] clock gates in $count groups, each on a leaf of its own"
+
+  # Delay the gates along each group on placement estimates
+  pad_stage_gates $grouped_gates $successors {estimate_parasitics -placement}
+  report_clock_skew
+}
 
 # Stitch the chains again by clock leaf
 set scan_step restitch

@@ -45,6 +45,19 @@ set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set rows [expr {int(round(($die_height - 2.0 * $m) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round(($core_needed / $core_height) / $site_width))}]
+
+# Take a released outline instead
+# A speed grade goes into the same slot of the chip, so its rows and sites
+# come from the released floorplan, whatever its own netlist's area.
+if {[info exists ::env(OUTLINE)]} {
+  set outline_text [open $::env(OUTLINE)]
+  array set outline [concat {*}[split [read $outline_text] "\n"]]
+  close $outline_text
+  set rows $outline(rows)
+  set sites $outline(sites)
+  set core_height [expr {$rows * $row_height}]
+  puts "outline from $::env(OUTLINE): $rows rows of $sites sites"
+}
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $m}]
 set die_height [expr {$core_height + 2.0 * $m}]
@@ -67,6 +80,7 @@ set out [open $::env(STAGE_DIR)/floorplan.txt w]
 puts $out "cell_area $cell_area"
 puts $out "macro_area $macro_area"
 puts $out "rows $rows"
+puts $out "sites $sites"
 puts $out "strip_rows $strip_rows"
 puts $out "row_height $row_height"
 puts $out "die_height $die_height"

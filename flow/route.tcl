@@ -12,6 +12,19 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Delay the gates of consecutive stages again on the global routes
+# The clock nets' routes move the latencies that placement estimated, by up to
+# 20 ps between the gates of one group.
+if {$stage_gate_leaves} {
+  source flow/stage_gates.tcl
+  set grouped_gates [concat {*}[dict values [stage_groups]]]
+  set successors [stage_successors $grouped_gates]
+  global_route -start_incremental
+  pad_stage_gates $grouped_gates $successors stage_reroute
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # Repair on the global routes
 global_route -start_incremental
 repair_slew

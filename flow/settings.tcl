@@ -91,6 +91,17 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_tree_options {}
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+# Consecutive stages' clock gates share a leaf where this is 1 (the released
+# revisions leave it at 0). A gate is then delayed by pad buffers of about
+# stage_pad_delay ps each at FF, up to stage_pad_limit at a time, until its
+# registers, sampled stage_sample at a time, are clocked no more than
+# stage_pad_tolerance ps at FF before those that they feed.
+set stage_gate_leaves 0
+set stage_pad_buffer BUFx2_ASAP7_75t_L
+set stage_pad_delay 12.0
+set stage_pad_tolerance 2.0
+set stage_pad_limit 4
+set stage_sample 8
 
 # Timing repair
 # Slew and load repair keeps 10% of each limit in hand against the change
@@ -118,6 +129,10 @@ set fill_masters {}
 foreach vt {L SL R} { lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
 set extraction_rules $platform_dir/rcx_patterns.rules
 
+# Power
+# Macro powers of the IR estimate are the specification's times this factor.
+set macro_power_scale 1.0
+
 # Via resistance in ohms, from the kit's RC settings
 # The kit's LEF gives the cut layers no resistance, so extraction needs it set.
 proc kit_via_resistance {} {
@@ -132,6 +147,10 @@ proc kit_via_resistance {} {
   if {[llength $found] == 0} { error "no via resistance in $::platform_dir/setRC.tcl" }
   return $found
 }
+
+# Read a speed grade's settings
+# They come after the released ones and replace those that they set again.
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }
 
 # Read the layout tool's own options
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }

@@ -12,13 +12,14 @@ VIEW_MODES := func shift
 VIEWS_SOURCE_REVA ?= build/eco/reva
 VIEWS_SOURCE_REVB ?= build/eco/revb
 
-.PHONY: views views-reva views-revb check-views check-views-reva check-views-revb test-check-views \
-  test-check-views-cap
+.PHONY: views views-reva views-revb views-revb_1100mhz check-views check-views-reva check-views-revb \
+  check-views-revb_1100mhz test-check-views test-check-views-cap
 
-views: views-reva views-revb
+views: views-reva views-revb views-revb_1100mhz
 
-# Views of one revision: $(call revision_views,REVISION,FOLDER,SOURCE)
-# The views are made from the routed database in SOURCE.
+# Views of one revision: $(call revision_views,REVISION,FOLDER,SOURCE[,ENVIRONMENT])
+# The views are made from the routed database in SOURCE. ENVIRONMENT gives a
+# speed grade's core period to the constraints.
 define revision_views
 views-$(1): $(addprefix $(2)/$(VIEW_DESIGN),.gds .lef .v _physical.v $(VIEW_CORNERS:%=_%.lib) \
   $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
@@ -37,21 +38,21 @@ $(2)/run/abstract.sum: $(3)/final.def flow/views_abstract.tcl flow/settings.tcl 
 	$$(stamp)
 
 $(addprefix $(2)/$(VIEW_DESIGN),.lef .v _physical.v) &: $(2)/run/abstract.sum
-	$$(call layout,flow/views_abstract.tcl,$(2),$(3)/final.v,$(2)/run/abstract.log,REVISION_DIR=$(3))
+	$$(call layout,flow/views_abstract.tcl,$(2),$(3)/final.v,$(2)/run/abstract.log,$(4) REVISION_DIR=$(3))
 
 # Parasitics and timing model of each corner
 $(2)/run/timing.sum: $(3)/final.def flow/views_timing.tcl flow/settings.tcl $$(FUNC_SDC) FORCE
 	$$(stamp)
 
 $(2)/$(VIEW_DESIGN)_%.lib $(2)/$(VIEW_DESIGN)_%.spef: $(2)/run/timing.sum
-	$$(call layout,flow/views_timing.tcl,$(2),$(3)/final.v,$(2)/run/timing_$$*.log,REVISION_DIR=$(3) CORNER=$$*)
+	$$(call layout,flow/views_timing.tcl,$(2),$(3)/final.v,$(2)/run/timing_$$*.log,$(4) REVISION_DIR=$(3) CORNER=$$*)
 
 # Constraints of each mode
 $(2)/run/sdc.sum: $(3)/final.def flow/views_sdc.tcl flow/settings.tcl $$(FUNC_SDC) $$(SHIFT_SDC) FORCE
 	$$(stamp)
 
 $(2)/$(VIEW_DESIGN)_%.sdc: $(2)/run/sdc.sum $(2)/$(VIEW_DESIGN)_ss.spef
-	$$(call layout,flow/views_sdc.tcl,$(2),$(3)/final.v,$(2)/run/sdc_$$*.log,REVISION_DIR=$(3) MODE_SDC=constraints/$$*.sdc)
+	$$(call layout,flow/views_sdc.tcl,$(2),$(3)/final.v,$(2)/run/sdc_$$*.log,$(4) REVISION_DIR=$(3) MODE_SDC=constraints/$$*.sdc)
 
 # Views against each other and the routed DEF
 check-views-$(1): views-$(1)
@@ -61,8 +62,9 @@ endef
 
 $(eval $(call revision_views,reva,$(VIEWS)/reva,$(VIEWS_SOURCE_REVA)))
 $(eval $(call revision_views,revb,$(VIEWS)/revb,$(VIEWS_SOURCE_REVB)))
+$(eval $(call revision_views,revb_1100mhz,$(VIEWS)/revb_1100mhz,$(GRADE),$(GRADE_ENVIRONMENT)))
 
-check-views: check-views-reva check-views-revb
+check-views: check-views-reva check-views-revb check-views-revb_1100mhz
 
 # The view check must reject a moved LEF pin, a dropped Liberty pin and an
 # input pin without a capacitance

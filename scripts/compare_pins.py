@@ -61,6 +61,8 @@ def main():
     parser.add_argument("reference", help="revision A's DEF")
     parser.add_argument("candidate", help="revision B's DEF")
     parser.add_argument("--pin-order", default="flow/pin_order.txt", help="the team's pin order")
+    parser.add_argument("--same-outline", action="store_true",
+                        help="the candidate takes the reference's slot, so north pins stay too")
     arguments = parser.parse_args()
 
     print(f"pin comparison: {arguments.candidate} against {arguments.reference}")
@@ -91,8 +93,13 @@ def main():
     counts = {edge: sum(1 for e in edges.values() if e == edge) for edge in ("west", "east", "south", "north")}
     print("      pins by edge: " + ", ".join(f"{edge} {count}" for edge, count in counts.items()))
 
-    # West, east and south pins keep place, layer and shape
-    for edge in ("west", "east", "south"):
+    # West, east and south pins keep place, layer and shape, and north pins
+    # too where both have the same outline
+    kept = ("west", "east", "south", "north") if arguments.same_outline else ("west", "east", "south")
+    if arguments.same_outline:
+        expect(die_a == die_b, f"both have the die {die_a[2] - die_a[0]:.3f} x {die_a[3] - die_a[1]:.3f} um",
+               [f"{die_a} in A, {die_b} in B"] if die_a != die_b else [])
+    for edge in kept:
         changed = []
         for name in common:
             if edges[name] != edge:

@@ -5,8 +5,8 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: eco_design.py DESIGN_JSON COPY_FOLDER", file=sys.stderr)
+    if len(sys.argv) not in (3, 4):
+        print("usage: eco_design.py DESIGN_JSON COPY_FOLDER [CORE_TARGET_NS]", file=sys.stderr)
         return 2
     source, copy = sys.argv[1], sys.argv[2].rstrip("/")
     with open(source) as handle:
@@ -16,6 +16,14 @@ def main():
     design["files"] = [f"{copy}/{path}" for path in design["files"]]
     design["bench"]["files"] = [f"{copy}/{path}" for path in design["bench"]["files"]]
     design["model"] = f"{copy}/{design['model']}"
+
+    # Set the core period that a speed grade's timing must meet
+    # The bench runs the fabric clock at 2.5 core periods, so it keeps the
+    # released core period, at which hclk is the specification's 2.5 ns.
+    if len(sys.argv) == 4:
+        for clock in design["clocks"]:
+            if clock["port"] == "clk":
+                clock["target_ns"] = float(sys.argv[3])
     json.dump(design, sys.stdout, indent=2)
     print()
     return 0

@@ -2,6 +2,9 @@
 
 include = "signoff/nancy_dam_revb.limits.toml"
 design = "build/eco/source/design.json"
+# Two release runs go side by side, so every time-out is tripled and the
+# mutants' proofs can finish.
+patience = 3
 
 # The routed layout; -D layout=FOLDER judges another build of it
 [vars]

@@ -3,28 +3,41 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+verdicts=build/ci/verdicts.txt
+mkdir -p build/ci
+rm -f "$verdicts"
 
-# Run one named step and count its verdict
+# Run one named step and record its verdict
 step() {
   local name=$1
   shift
-  local log=build/ci/$(echo "$name" | tr ' ,' '__').log
-  mkdir -p build/ci
+  local log=build/ci/$(echo "$name" | tr ' ,:' '___').log
   echo "ci: $name"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
     echo "ci: $name passed in $((SECONDS - start)) s"
-    passed=$((passed + 1))
+    echo "passed $name" >> "$verdicts"
   else
     echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
     tail -n 25 "$log"
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "failed $name" >> "$verdicts"
   fi
 }
+
+# Patched sources of release 1.1, which the speed grade also synthesizes
+step "ECO: patched sources" make eco-source
+
+# Layout through placement, in the background beside the function checks
+# Both outlines and the speed grade are placed by one make, which orders
+# their shared stages. Equivalence and the early sign-off follow.
+layout_steps() {
+  step "placement of revision A and the speed grade" make -j 2 place grade-place
+  step "flow" make ci-flow
+  step "speed grade: early sign-off" make grade-early
+  step "speed grade: floorplan check" make grade-check-floorplan
+}
+layout_steps &
+layout_job=$!
 
 # Function: sources, bench, mutants and coverage
 step "bench revision A" signoff run signoff/nancy_dam_reva.toml --only lock,design,bench --out build/signoff/ci-bench-reva
@@ -33,7 +46,6 @@ step "mutants" signoff run signoff/nancy_dam_reva.toml --only mutants --out buil
 step "coverage" signoff run signoff/nancy_dam_reva.toml --only coverage --out build/signoff/ci-coverage
 
 # Release 1.1: the patched copy's bench, mutants, coverage and hand mutants
-step "ECO: patched sources" make eco-source
 step "ECO: bench of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only lock,design,bench \
   --out build/signoff/ci-eco-bench
 step "ECO: mutants of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only mutants \
@@ -47,8 +59,8 @@ for script in tests/unit/run_*.sh; do
   step "unit $(basename "$script" .sh)" bash "$script"
 done
 
-# Layout through placement, equivalence and early sign-off
-step "flow" make ci-flow
+# Checks of the placed layouts
+wait "$layout_job"
 step "floorplan check" make check-floorplan
 step "floorplan check rejects a pin on the wrong edge" make test-check-floorplan
 step "floorplan check rejects a revision B die over 88% of revision A's" make test-check-floorplan-revb
@@ -65,8 +77,9 @@ step "reset check rejects a register without reset" make test-xprop-sim
 step "ECO: difference on the placed revision A" make eco-ci-patch
 step "ECO: patch check rejects a damaged patch" make test-eco-patch
 
-for name in "${failures[@]}"; do
-  echo "ci: failed: $name"
-done
+# Count the verdicts
+passed=$(grep -c "^passed " "$verdicts")
+failed=$(grep -c "^failed " "$verdicts")
+grep "^failed " "$verdicts" | sed 's/^failed /ci: failed: /'
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
