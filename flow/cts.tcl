@@ -234,6 +234,7 @@ if {$stage_gate_leaves} {
   foreach gate $gates { dict lappend groups [group_root $parents $gate] $gate }
 
   # Feed each group from a leaf buffer of its own
+  set own_leaf [dict create]
   set grouped_gates {}
   set count 0
   dict for {root members} $groups {
@@ -269,6 +270,7 @@ if {$stage_gate_leaves} {
     $buffer setPlacementStatus PLACED
     foreach gate $members {
       set clock_pin [$gate findITerm CLK]
+      dict set own_leaf $gate [$clock_pin getNet]
       $clock_pin disconnect
       $clock_pin connect $net
     }
@@ -282,6 +284,28 @@ if {$stage_gate_leaves} {
 
   # Delay the gates along each group on placement estimates
   pad_stage_gates $grouped_gates $successors {estimate_parasitics -placement}
+
+  # Hang a gate with port registers back on its own leaf if its group moved
+  # those registers more than stage_port_limit ps from the tree's mean at SS
+  # The sign-off holds port registers within 5% of the period of the mean.
+  set tree_mean [mean_clock_arrival clk slow]
+  set returned {}
+  foreach gate [port_gates $grouped_gates] {
+    set offset [expr {[stage_latency $gate slow] - $tree_mean}]
+    puts [format "stage gates: %s has port registers %+.1f ps from the mean at SS" [$gate getName] $offset]
+    if {abs($offset) <= $stage_port_limit} continue
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [dict get $own_leaf $gate]
+    lappend returned $gate
+    puts [format "stage gates: %s back on its own leaf, its registers %+.1f ps from the mean at SS" \
+      [$gate getName] $offset]
+  }
+  estimate_parasitics -placement
+  foreach gate $returned {
+    puts [format "stage gates: %s now %+.1f ps from the mean at SS" [$gate getName] \
+      [expr {[stage_latency $gate slow] - $tree_mean}]]
+  }
   report_clock_skew
 }
 

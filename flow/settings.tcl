@@ -102,6 +102,11 @@ set stage_pad_delay 12.0
 set stage_pad_tolerance 2.0
 set stage_pad_limit 4
 set stage_sample 8
+# A gate with port registers stays in its group only while they are within
+# this many ps of the tree's mean at SS on placement estimates. The sign-off
+# allows 45 ps at the speed grade's period, and routing moved such registers
+# by up to 15 ps (run 011).
+set stage_port_limit 20.0
 
 # Timing repair
 # Slew and load repair keeps 10% of each limit in hand against the change

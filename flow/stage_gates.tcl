@@ -84,35 +84,25 @@ proc stage_successors {gates} {
   return $successors
 }
 
-# Gates with a register on a port path, within two cells of the port
+# Gates with registers on a port path, by the timer, over a sample of each
+# gate's registers
 # The sign-off holds such registers near the tree's mean arrival, so these
 # gates are never delayed.
 proc port_gates {gates} {
   set found {}
+  set inputs [get_ports -quiet [all_inputs]]
+  set outputs [get_ports -quiet [all_outputs]]
   foreach gate $gates {
-    foreach flop [lindex [gated_tree $gate] 0] {
-      set pending {}
-      foreach iterm [$flop getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] ni {D QN Q}} continue
-        lappend pending [list [$iterm getNet] 0 [expr {[$iterm isOutputSignal] ? "out" : "in"}]]
-      }
-      while {[llength $pending] && $gate ni $found} {
-        set pending [lassign $pending item]
-        lassign $item net depth way
-        if {[llength [$net getBTerms]]} { lappend found $gate; break }
-        if {$depth >= 2} continue
-        foreach iterm [$net getITerms] {
-          if {($way eq "out") == [$iterm isOutputSignal]} continue
-          set inst [$iterm getInst]
-          if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} continue
-          foreach other [$inst getITerms] {
-            if {[$other getNet] eq "NULL" || [$other isOutputSignal] != ($way eq "out")} continue
-            if {[[$other getNet] getSigType] in {POWER GROUND}} continue
-            lappend pending [list [$other getNet] [expr {$depth + 1}] $way]
-          }
-        }
-      }
-      if {$gate in $found} break
+    set data_pins {}
+    set clock_pins {}
+    foreach flop [lrange [lindex [gated_tree $gate] 0] 0 [expr {$::stage_sample - 1}]] {
+      set name [string map {[ \\[ ] \\]} [$flop getName]]
+      lappend data_pins [get_pins $name/D]
+      lappend clock_pins [get_pins $name/CLK]
+    }
+    if {[llength [find_timing_paths -from $inputs -to $data_pins -path_delay max]] ||
+        [llength [find_timing_paths -from $clock_pins -to $outputs -path_delay max]]} {
+      lappend found $gate
     }
   }
   return $found
@@ -136,12 +126,12 @@ proc stage_groups {} {
 }
 
 # Mean latency at FF of a sample of a gate's registers
-proc stage_latency {gate} {
+proc stage_latency {gate {corner fast}} {
   set pins {}
   foreach flop [lrange [lindex [gated_tree $gate] 0] 0 [expr {$::stage_sample - 1}]] {
     lappend pins [get_pins [string map {[ \\[ ] \\]} [$flop getName]]/CLK]
   }
-  return [mean_latency $pins fast]
+  return [mean_latency $pins $corner]
 }
 
 # Delay each gate that is clocked well before the gates that it feeds

@@ -240,7 +240,7 @@ foreach edge {west east north south} {
 # Name the picture
 if {!$small} {
   gui::add_label [expr {-$margin_x + 2.0}] [expr {$top + $margin_top - 1.0}] \
-    "Nancy-DAM revision $revision ([file tail $::env(DEF)]), supply mesh, signal wires and fill hidden" \
+    "Nancy-DAM revision $revision ([file join [file tail [file dirname $::env(DEF)]] [file tail $::env(DEF)]]), supply mesh, signal wires and fill hidden" \
     "top left" white [expr {$font_size + 6}]
 }
 
