@@ -4,7 +4,8 @@ Nancy-DAM integration notes
 Nancy-DAM is delivered as two hard blocks from one netlist. Revision A fills
 the full outline and ships in the current stepping. Revision B is the same
 placement on an outline 53 rows lower, because the completion-event engine
-north of it takes the top 12% of the height in the next stepping. This page
+north of it takes the top 12% of the height in the next stepping. Release 1.2
+adds a 1.1 GHz part for revision B's slot, with a section of its own. This page
 tells you what you need to place either revision in the chip: the outline,
 the pins, the supplies, the clocks and the budgets that the block's timing
 assumes of you. The ports themselves are specified in the Nancy-DAM
@@ -266,6 +267,61 @@ again leaf by leaf of the tree, so the order of flops in each chain differs
 between the revisions. ``build/revX/scan_chains_cts.txt`` lists each chain in
 shift order for the test program.
 
+The 1.1 GHz part of revision B
+------------------------------
+
+Release 1.2 adds a second part for revision B's slot, built afresh for a
+``clk`` period of 909 ps (level ``nancy_dam_revb_1100mhz``, built into
+``build/revb_1100mhz``). It has release 1.1's function, bit 54 included. Its
+outline, pins, pin order, supply straps, scan ports and chain count are
+revision B's, and the sign-off's frozen check holds its ports, pins, pin order
+and outline against release 1.0's revision B, so you can place either part
+without change. ``make views`` builds its views into
+``build/views/revb_1100mhz``.
+
+What differs between the two parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision B
+     - 1.1 GHz part
+   * - ``clk`` period in the SDC
+     - 1000 ps
+     - 909 ps
+   * - Bound on ``rst_n``, ``hresetn`` and crossings into ``clk``
+     - 1000 ps
+     - 909 ps
+   * - ``clk`` mean insertion at SS, spread (run 011)
+     - 271.3 ps, 247.5 to 286.4 ps
+     - 274.6 ps, 237.9 to 310.2 ps
+   * - ``clk`` mean insertion at FF, spread (run 011)
+     - 153.4 ps, 142.9 to 167.1 ps
+     - 156.2 ps, 134.0 to 174.1 ps
+   * - Power at the workload
+     - 90.0 mW (sign-off, run 010)
+     - 98.7 mW (the project's estimate, run 011)
+   * - Macro powers for your IR budget
+     - 3 mW and 4 mW
+     - 3.3 mW and 4.4 mW
+
+Every I/O delay of the port budgets above is the same in ps for both parts,
+so the logic around the block needs no change. Inside the block each
+``clk`` port path has 91 ps less. The wider ``clk`` spread of the 1.1 GHz part
+is on purpose: consecutive payload and header stages are clocked so that
+each register is clocked no earlier than the one that feeds it, which takes
+out most of their hold buffers. Port registers stay within 5% of the period
+of the mean at every corner. The order of flops in each scan chain is the
+part's own, in ``build/revb_1100mhz/scan_chains_cts.txt``.
+
+The part's power and IR drop were not judged by the sign-off, because its
+locked testbench runs ``hclk`` at 2.5 core periods and so cannot run the
+workload at 909 ps with ``hclk`` at 2.5 ns. The figures above are the
+project's own estimate, from the workload run on the routed netlist at
+909 ps with ``hclk`` following at 2.27 ns, which gives 90.1 mW on revision B
+at 1000 ps where the sign-off gives 90.0 mW.
+
 What was not checked
 --------------------
 
@@ -281,6 +337,10 @@ What was not checked
   ``hclk``, which the block's own SDC sets with ``set_max_delay``, so they
   may read those paths too tight. Every such path ends on a synchronizer or
   on held data inside the block, so the parent need not time them.
+- The 1.1 GHz part's power and IR drop rest on the project's own estimate,
+  not on the sign-off, and its testbench runs in simulation at 1000 ps with
+  ``hclk`` at 2.5 ns, the ratio that the locked testbench fixes, not at the
+  part's 909 ps.
 - The input capacitance in the Liberty models is the layout tool's pin and
   wire load of each input, bus bits included; it was not compared with a
   parent's extraction.

@@ -16,3 +16,8 @@ run,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold,overflow,drc
 010-release-1.1-eco,2026-12-22,ECO global route rev A (90 copied cells; dropped),2,43720,,-471.7,,,,not routed
 010-release-1.1-eco,2026-12-22,ECO sign-off rev A,2,43676,6714.3,137.2,0,+9.5 FF,0,0
 010-release-1.1-eco,2026-12-22,ECO sign-off rev B,2,44203,6730.8,110.0,0,+9.5 FF,0,0
+011-speed-grade-1100mhz,2026-12-23,synthesis at 909 ps,2,33425,9086.4,6,0,not timed,,
+011-speed-grade-1100mhz,2026-12-23,flow rev B at 909 ps with the released clock trees,2,43156,,34.2,0,+8.5 FF,0,0
+011-speed-grade-1100mhz,2026-12-23,sign-off rev B at 909 ps attempt 4 (port skew failed),2,,6618.8,40.3,0,+9.3 FF,0,0
+011-speed-grade-1100mhz,2026-12-23,sign-off rev B at 909 ps attempt 6 (port skew failed),2,,6598.3,29.5,0,+10.1 FF,0,0
+011-speed-grade-1100mhz,2026-12-23,sign-off rev B at 909 ps (power and IR open),2,40898,6511.0,15.5,0,+8.3 FF,0,0

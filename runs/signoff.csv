@@ -44,6 +44,20 @@ nancy_dam_revb,setup_slack_ns,0.110159
 nancy_dam_revb,synth_cells,33426
 nancy_dam_revb,timed_endpoints,45169
 nancy_dam_revb,wire_length_um,453895
+nancy_dam_revb_1100mhz,bench_latency_max_cycles,8
+nancy_dam_revb_1100mhz,bench_submessages_per_kcycle,2000
+nancy_dam_revb_1100mhz,cell_area_um2,6511.05
+nancy_dam_revb_1100mhz,core_area_um2,19610.2
+nancy_dam_revb_1100mhz,die_area_um2,20909.5
+nancy_dam_revb_1100mhz,excepted_endpoints,676
+nancy_dam_revb_1100mhz,exceptions,16
+nancy_dam_revb_1100mhz,hold_slack_ns,0.008264
+nancy_dam_revb_1100mhz,max_delays_ns,1.709
+nancy_dam_revb_1100mhz,period_ns,0.909
+nancy_dam_revb_1100mhz,setup_slack_ns,0.015503
+nancy_dam_revb_1100mhz,synth_cells,33413
+nancy_dam_revb_1100mhz,timed_endpoints,45169
+nancy_dam_revb_1100mhz,wire_length_um,442384
 nancy_dam_revb_eco,bench_latency_max_cycles,8
 nancy_dam_revb_eco,bench_submessages_per_kcycle,2000
 nancy_dam_revb_eco,cell_area_um2,6730.75
