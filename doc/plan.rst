@@ -777,6 +777,16 @@ The I/O delays keep their values in ps, because the logic outside the block
 is unchanged. Scan shift, ``hclk``, the uncertainties, corners, cells, layers,
 outline, the SLVT share and the throughput and latency goals are unchanged.
 
+The testbench is locked for this part, and it runs ``hclk`` at 2.5 core
+periods. Its speed grade design description (``build/revb_1100mhz/design.json``)
+therefore keeps the bench's core period at 1000 ps, where ``hclk`` is the
+specification's 2.5 ns, and gives 909 ps as the timing target. The bench
+counts cycles, so its figures hold at either period, but the clocks' ratio
+of 2.75 at 1.1 GHz is not simulated, and the sign-off cannot run the
+workload for power and IR drop at 909 ps. ``make grade-power`` and
+``make grade-ir-drop`` estimate both from the workload run on the routed
+netlist at 909 ps, with ``hclk`` at 2.27 ns.
+
 Budgets
 ~~~~~~~
 
@@ -859,12 +869,16 @@ the settings, ``flow/stage_gates.tcl``):
 3. Along each group a gate is delayed by pad buffers at its clock pin until
    its registers are clocked no more than 2 ps at FF before the registers
    that they feed, latest first, so that a gate is delayed only as far as
-   the chain behind it asks. Gates with registers on a port path keep their
-   place, because the sign-off holds port registers within 5% of the period
-   of the mean arrival.
-4. The routing stage measures again on the global routes, which move the
+   the chain behind it asks.
+4. The sign-off holds port registers within 5% of the period (45 ps) of the
+   mean arrival at every corner. Gates whose registers the timer finds on a
+   path to or from a port are therefore never delayed, and one whose group
+   puts its registers more than 20 ps from the mean at SS goes back to its
+   own leaf.
+5. The routing stage measures again on the global routes, which move the
    latencies by up to 20 ps, and adds pads where they are needed before it
    repairs hold.
 
-The released revisions keep their hold buffers. The speed grade's figures
-before and after, by class, are in the run records.
+The released revisions keep their hold buffers. In the speed grade the
+functional class falls to 416 buffers, against 3,013 in release 1.0's
+revision B (run 011).
