@@ -220,62 +220,6 @@ build/pictures/reva_congestion.png: $(REVA)/final.def scripts/congestion.tcl flo
 	  || (tail -5 $(@D)/congestion_reva.log; exit 1)
 	@tail -2 $(@D)/congestion_reva.log
 
-# Whole sign-off of every configuration, then the project's own checks on the
-# routed layouts
-# Every stage is rebuilt from content stamps, so a clean checkout runs the
-# whole flow, the ECO and the speed grade. Every configuration is judged at
-# the release bars against the recorded figures, which make signoff-record
-# writes after a change. A sign-off run takes 20 to 45 minutes and up to about
-# 20 GB, so two run side by side. Every step runs, and the target fails at the
-# end if any failed.
-SIGNOFF_LANES := "reva reva_eco revb_1100mhz" "revb revb_eco"
-ROUTED_CHECKS := check-floorplan test-check-floorplan test-check-floorplan-revb compare-pins test-compare-pins \
-  scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets clock-report ir-drop
-
-.PHONY: signoff-record check-releases test-check-releases
-
-# Run the configurations of each lane in turn, the lanes side by side:
-# $(call signoff_lanes,OPTION)
-define signoff_lanes
-	@status=0; \
-	for lane in $(SIGNOFF_LANES); do \
-	  (for config in $$lane; do \
-	    signoff run signoff/nancy_dam_$$config.toml $(1) --out build/signoff/$$config -j 4 \
-	      > build/signoff/$$config.log 2>&1; \
-	    echo "signoff: $$config exit $$?"; tail -1 build/signoff/$$config.log; \
-	  done) & \
-	done; \
-	wait; \
-	for lane in $(SIGNOFF_LANES); do for config in $$lane; do \
-	  tail -1 build/signoff/$$config.log | grep -q "^SIGNOFF PASS" || status=1; done; done; \
-	exit $$status
-endef
-
-signoff: gds gds-revb eco grade-gds $(GRADE)/design.json
-	@mkdir -p build/signoff
-	@status=0; \
-	$(MAKE) signoff-runs || status=1; \
-	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks grade-checks check-views test-check-views \
-	  check-releases test-check-releases || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; exit 1; fi; \
-	echo "signoff: every configuration and every own check passed"
-
-.PHONY: signoff-runs
-signoff-runs:
-	$(call signoff_lanes,--release)
-
-signoff-record: gds gds-revb eco grade-gds $(GRADE)/design.json
-	@mkdir -p build/signoff
-	$(call signoff_lanes,--record)
-
-# Final DEFs of releases 1.0 and 1.1 against those of run 010
-check-releases: $(REVA)/final.def $(REVB)/final.def $(ECO)/reva/final.def $(ECO)/revb/final.def
-	sha256sum --strict -c runs/release-1.1-defs.sha256
-
-# The comparison must reject a changed DEF
-test-check-releases: $(REVA)/final.def
-	bash tests/cases/release_def_changed/run.sh runs/release-1.1-defs.sha256
-
 # Equivalence of the synthesized and the placed netlist
 equivalence: build/equivalence/synth/report.json build/equivalence/place/report.json
 
@@ -343,3 +287,60 @@ include flow/speed_grade.mk
 
 # Hand-off views of both revisions, from the ECO's layouts
 include flow/views.mk
+
+# Whole sign-off of every configuration, then the project's own checks on the
+# routed layouts
+# This comes after the includes, whose folders its rules name.
+# Every stage is rebuilt from content stamps, so a clean checkout runs the
+# whole flow, the ECO and the speed grade. Every configuration is judged at
+# the release bars against the recorded figures, which make signoff-record
+# writes after a change. A sign-off run takes 20 to 45 minutes and up to about
+# 20 GB, so two run side by side. Every step runs, and the target fails at the
+# end if any failed.
+SIGNOFF_LANES := "reva reva_eco revb_1100mhz" "revb revb_eco"
+ROUTED_CHECKS := check-floorplan test-check-floorplan test-check-floorplan-revb compare-pins test-compare-pins \
+  scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets clock-report ir-drop
+
+.PHONY: signoff-record check-releases test-check-releases
+
+# Run the configurations of each lane in turn, the lanes side by side:
+# $(call signoff_lanes,OPTION)
+define signoff_lanes
+	@status=0; \
+	for lane in $(SIGNOFF_LANES); do \
+	  (for config in $$lane; do \
+	    signoff run signoff/nancy_dam_$$config.toml $(1) --out build/signoff/$$config -j 4 \
+	      > build/signoff/$$config.log 2>&1; \
+	    echo "signoff: $$config exit $$?"; tail -1 build/signoff/$$config.log; \
+	  done) & \
+	done; \
+	wait; \
+	for lane in $(SIGNOFF_LANES); do for config in $$lane; do \
+	  tail -1 build/signoff/$$config.log | grep -q "^SIGNOFF PASS" || status=1; done; done; \
+	exit $$status
+endef
+
+signoff: gds gds-revb eco grade-gds grade-design
+	@mkdir -p build/signoff
+	@status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks grade-checks check-views test-check-views \
+	  check-releases test-check-releases || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; exit 1; fi; \
+	echo "signoff: every configuration and every own check passed"
+
+.PHONY: signoff-runs
+signoff-runs:
+	$(call signoff_lanes,--release)
+
+signoff-record: gds gds-revb eco grade-gds grade-design
+	@mkdir -p build/signoff
+	$(call signoff_lanes,--record)
+
+# Final DEFs of releases 1.0 and 1.1 against those of run 010
+check-releases: $(REVA)/final.def $(REVB)/final.def $(ECO)/reva/final.def $(ECO)/revb/final.def
+	sha256sum --strict -c runs/release-1.1-defs.sha256
+
+# The comparison must reject a changed DEF
+test-check-releases: $(REVA)/final.def
+	bash tests/cases/release_def_changed/run.sh runs/release-1.1-defs.sha256

@@ -48,6 +48,9 @@ $(GRADE)/design.json: $(ECO_SOURCE)/design.json scripts/eco_design.py $(GRADE)/p
 	python3 scripts/eco_design.py design.json $(ECO_SOURCE) \
 	  $$(python3 -c 'print($(GRADE_PERIOD_PS) / 1000)') > $@
 
+.PHONY: grade-design
+grade-design: $(GRADE)/design.json
+
 # Early sign-off of the placed speed grade
 .PHONY: grade-early
 
