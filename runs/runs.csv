@@ -21,3 +21,4 @@ run,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold,overflow,drc
 011-speed-grade-1100mhz,2026-12-23,sign-off rev B at 909 ps attempt 4 (port skew failed),2,,6618.8,40.3,0,+9.3 FF,0,0
 011-speed-grade-1100mhz,2026-12-23,sign-off rev B at 909 ps attempt 6 (port skew failed),2,,6598.3,29.5,0,+10.1 FF,0,0
 011-speed-grade-1100mhz,2026-12-23,sign-off rev B at 909 ps (power and IR open),2,40898,6511.0,15.5,0,+8.3 FF,0,0
+012-release-1.2,2026-12-23,clean-checkout sign-off rev B at 909 ps (power and IR failed at release),2,40898,6511.0,15.5,0,+8.3 FF,0,0
