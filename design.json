@@ -67,7 +67,7 @@
       "+test=tables",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3 +hclk_period_ns=2.531"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,13 +17,19 @@ def main():
     design["bench"]["files"] = [f"{copy}/{path}" for path in design["bench"]["files"]]
     design["model"] = f"{copy}/{design['model']}"
 
-    # Set the core period that a speed grade's timing must meet
-    # The bench runs the fabric clock at 2.5 core periods, so it keeps the
-    # released core period, at which hclk is the specification's 2.5 ns.
+    # Run a speed grade's bench at its own core period
+    # Every run is given the fabric period of the description, since the
+    # bench otherwise derives it from the core period.
     if len(sys.argv) == 4:
-        for clock in design["clocks"]:
-            if clock["port"] == "clk":
-                clock["target_ns"] = float(sys.argv[3])
+        periods = {clock["port"]: clock for clock in design["clocks"]}
+        periods["clk"]["period_ns"] = float(sys.argv[3])
+        periods["clk"]["target_ns"] = float(sys.argv[3])
+        fabric = f"+hclk_period_ns={periods['hclk']['period_ns']:g}"
+        runs = []
+        for run in design["bench"]["plusargs"]:
+            kept = [arg for arg in run.split() if not arg.startswith("+hclk_period_ns=")]
+            runs.append(" ".join(kept + [fabric]))
+        design["bench"]["plusargs"] = runs
     json.dump(design, sys.stdout, indent=2)
     print()
     return 0

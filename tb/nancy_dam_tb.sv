@@ -17,16 +17,32 @@ module nancy_dam_tb #(
   localparam bit [1:0] IDLE = 2'd0, BUSY = 2'd1, NONSEQ = 2'd2;
 
   // Run options
+  // The fabric period defaults to 2.5 core periods, which is the
+  // specification's 2.5 ns at the 1.0 ns core period.
   function automatic real period_option();
     real period = 1.0;
     void'($value$plusargs("period_ns=%f", period));
     return period;
   endfunction
 
+  function automatic real hclk_period_option();
+    real period = 2.5 * period_option();
+    void'($value$plusargs("hclk_period_ns=%f", period));
+    return period;
+  endfunction
+
+  // Split a period into whole picoseconds, so that the clock keeps its
+  // period where half of it is not a whole picosecond (0.909 ns)
+  function automatic real high_phase(real period);
+    return $floor(period * 500.0 + 0.001) / 1000.0;
+  endfunction
+
   string  test_name = "workload";
   int     seed = 1;
   real    clk_period = period_option();
-  real    hclk_period = 2.5 * period_option();
+  real    hclk_period = hclk_period_option();
+  real    clk_high = high_phase(clk_period);
+  real    hclk_high = high_phase(hclk_period);
 
   // Ports
   logic             clk = 0, hclk = 0;
@@ -72,20 +88,22 @@ module nancy_dam_tb #(
     void'($urandom(seed));
   end
 
-  // Clocks, kept off each other's edges
+  // Clocks, starting off each other's edges
+  // A fabric period that is not a simple fraction of the core period moves
+  // the edges against each other, so that the crossings see every phase.
   initial begin
     #(0.5 * clk_period);
     forever begin
-      clk = 1; #(0.5 * clk_period);
-      clk = 0; #(0.5 * clk_period);
+      clk = 1; #(clk_high);
+      clk = 0; #(clk_period - clk_high);
     end
   end
 
   initial begin
     #(0.3 * clk_period);
     forever begin
-      hclk = 1; #(0.5 * hclk_period);
-      hclk = 0; #(0.5 * hclk_period);
+      hclk = 1; #(hclk_high);
+      hclk = 0; #(hclk_period - hclk_high);
     end
   end
 
@@ -675,6 +693,12 @@ module nancy_dam_tb #(
   bit        way_valid[int][4];
   int        way_window[int][4];
   bit [63:0] window_entry[256];
+
+  // Window entry with a new spare byte, its other fields kept
+  function automatic bit [63:0] window_with_spare(int window, bit [7:0] spare);
+    bit [63:0] entry = window_entry[window];
+    return {entry[63], entry[62], spare, entry[53:33], entry[32:0]};
+  endfunction
 
   // Stimulus, kept in a class so the simulator builds each task once
   class bench_tasks;
@@ -1640,7 +1664,7 @@ module nancy_dam_tb #(
         queue_carrier(words);
       end
       wait_clk(60);
-      id = ahb_post(1, 16'h2000 + 16'(8 * 3), 3'd3, {window_entry[3][63:54], 8'hA5, window_entry[3][53:0]});
+      id = ahb_post(1, 16'h2000 + 16'(8 * 3), 3'd3, window_with_spare(3, 8'hA5));
       wait_clk(30);
       read_status(status);
       if (status[2]) fail("pipeline reported idle during the north stall");
@@ -1743,10 +1767,10 @@ module nancy_dam_tb #(
       // A lone write that waits for wr_ready keeps the core busy from its
       // flit's acceptance until the write leaves, so status reads on every
       // hclk cycle must show the pipeline-idle bit fall once and rise once.
-      // The release steps by one clk cycle each round to meet every phase of
-      // hclk.
+      // The release steps by one clk cycle each round, over four hclk
+      // periods, to meet every phase of hclk at the ratios 2.5 and 2.75.
       $display("[%0.3f ns] backpressure: pipeline-idle bit read every hclk cycle while one write waits", $realtime);
-      for (int offset = 0; offset < 10; offset++) begin
+      for (int offset = 0; offset < $ceil(4.0 * hclk_period / clk_period - 0.001); offset++) begin
         int    set = pick_set(offset % 2);
         int    way = (offset / 2) % 2;
         int    window = way_window[set][way];
@@ -1860,7 +1884,7 @@ module nancy_dam_tb #(
         queue_carrier(words);
         case (r % 4)
           0: id = ahb_post(1, 16'h2800 + 16'(8 * win_w), 3'd3, {32'd50, 32'd7});
-          1: id = ahb_post(1, 16'h2000 + 16'(8 * 5), 3'd3, {window_entry[5][63:54], 8'h3C, window_entry[5][53:0]});
+          1: id = ahb_post(1, 16'h2000 + 16'(8 * 5), 3'd3, window_with_spare(5, 8'h3C));
           2: id = ahb_post(0, 16'h2800 + 16'(8 * win_w), 3'd3, 0);
           default: id = ahb_post(1, tag_addr(set_w, 3), 3'd2, tag_lanes(tag_addr(set_w, 3), {1'b0, 8'd0, way_high[set_w][3], 8'd1}));
         endcase
@@ -1892,7 +1916,7 @@ module nancy_dam_tb #(
             wait (!rst_n);
             #((2.0 + 0.4 * step) * clk_period);
             if (step % 2) id = ahb_post(1, 16'h2800 + 16'(8 * win_w), 3'd2, {32'($urandom), count});
-            else id = ahb_post(1, 16'h2000 + 16'(8 * 9), 3'd3, {window_entry[9][63:54], 8'(count), window_entry[9][53:0]});
+            else id = ahb_post(1, 16'h2000 + 16'(8 * 9), 3'd3, window_with_spare(9, 8'(count)));
             ahb_wait(id, error, rdata);
           end
         join
@@ -1926,7 +1950,7 @@ module nancy_dam_tb #(
       case (kind)
         0: id = ahb_post(1, 16'h2800 + 16'(8 * 4), 3'd3, {32'($urandom_range(100)), 32'($urandom_range(100))});
         1: id = ahb_post(0, 16'h2000 + 16'(8 * 6), 3'd3, 0);
-        2: id = ahb_post(1, 16'h2000 + 16'(8 * 7), 3'd3, {window_entry[7][63:54], 8'($urandom), window_entry[7][53:0]});
+        2: id = ahb_post(1, 16'h2000 + 16'(8 * 7), 3'd3, window_with_spare(7, 8'($urandom)));
         default: id = ahb_post(0, 16'h2800 + 16'(8 * 5), 3'd3, 0);
       endcase
       repeat (when) @(posedge hclk);

@@ -5,23 +5,19 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/tb_dev/bench}
 jobs=${JOBS:-4}
-# EXTRA_FLAGS passes more options to Verilator, such as -GRESET_ENTER_EDGE=3
+# EXTRA_FLAGS passes more options to Verilator, such as -GRESET_ENTER_EDGE=3,
+# and EXTRA_PLUSARGS more options to every run, such as +hclk_period_ns=2.531
+design=$(realpath "${1:-$root/design.json}")
 cd "$root"
 
-runs=(
-  "+test=workload"
-  "+test=latency"
-  "+test=conflicts"
-  "+test=malformed"
-  "+test=counters"
-  "+test=backpressure"
-  "+test=core_reset"
-  "+test=fabric_reset"
-  "+test=tables"
-  "+test=random +seed=1"
-  "+test=random +seed=2"
-  "+test=random +seed=3"
-)
+# Take the runs and the core period from the design description
+mapfile -t runs < <(python3 -c 'import json, sys; [print(r) for r in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
+period=$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' "$design")
+if [ ${#runs[@]} -eq 0 ] || [ -z "$period" ]; then
+  echo "no runs or no clk period in $design"
+  exit 1
+fi
+echo "runs of $design at a core period of $period ns"
 
 # Use the project's ICG model if it has one, else the kit's
 icg=$(grep -l "module ICGx1_ASAP7_75t_R" rtl/models/*.sv rtl/models/*.v 2>/dev/null | head -n 1)
@@ -54,7 +50,7 @@ for args in "${runs[@]}"; do
   log="$build/${name//[=,]/_}.log"
   start=$(date +%s%N)
   # shellcheck disable=SC2086
-  "$build/obj/nancy_dam_tb" $args +period_ns=1 > "$log" 2>&1
+  "$build/obj/nancy_dam_tb" $args ${EXTRA_PLUSARGS:-} +period_ns="$period" > "$log" 2>&1
   code=$?
   millis=$(( ($(date +%s%N) - start) / 1000000 ))
   # Skip the simulator's own closing report

@@ -1,8 +1,8 @@
 --- a/tb/nancy_dam_tb.sv
 +++ b/tb/nancy_dam_tb.sv
-@@ -676,6 +676,27 @@
-   int        way_window[int][4];
-   bit [63:0] window_entry[256];
+@@ -700,6 +700,27 @@
+     return {entry[63], entry[62], spare, entry[53:33], entry[32:0]};
+   endfunction
  
 +  // Share of the windows of setup_tables that count every submessage
 +  int        count_all_percent = 30;
@@ -28,7 +28,7 @@
    // Stimulus, kept in a class so the simulator builds each task once
    class bench_tasks;
  
-@@ -821,12 +842,13 @@
+@@ -845,12 +866,13 @@
          bit [32:0] base = {1'b0, 32'($urandom)};
          int pages = 1 + $urandom_range(2);
          bit valid = 1, perm = 1;
@@ -43,7 +43,7 @@
          write_window(w, window_entry[w]);
          write_counter(w, 0, $urandom_range(3));
        end
-@@ -1308,6 +1330,210 @@
+@@ -1332,6 +1354,210 @@
        #(0.25 * clk_period) rst_n = 1;
      endtask
  
@@ -254,7 +254,7 @@
      // Flagged submessages racing counter and threshold writes
      task test_counters();
        bit [63:0] words[$];
-@@ -1536,6 +1762,9 @@
+@@ -1560,6 +1786,9 @@
            for (int w = 0; w < 16; w++) read_counter_half(w, round % 2, half);
          end
          wr_ready_percent = 100;
@@ -264,7 +264,7 @@
        end
  
        $display("[%0.3f ns] counters: misses and faults mixed with table writes", $realtime);
-@@ -1714,6 +1943,12 @@
+@@ -1738,6 +1967,12 @@
          bit [23:0] tag_a = {way_high[set_a][0], 9'(set_a)};
          bit [23:0] tag_b = {way_high[set_b][0], 9'(set_b)};
          int        win_a = way_window[set_a][0], win_b = way_window[set_b][0];
@@ -277,7 +277,7 @@
          for (int queued = 13; queued <= 16; queued++) begin
            for (int crossings = 1; crossings <= 2; crossings++) begin
              bit [31:0] count_a = $urandom, count_b = $urandom;
-@@ -2202,6 +2437,79 @@
+@@ -2226,6 +2461,79 @@
          drain();
        end
        wr_low_runs = 0;
@@ -357,7 +357,7 @@
      endtask
  
      task test_random();
-@@ -2235,6 +2543,7 @@
+@@ -2259,6 +2567,7 @@
                int w = $urandom_range(WINDOWS - 1);
                bit [63:0] entry = window_entry[w];
                entry[62] = ($urandom_range(3) != 0);
