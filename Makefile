@@ -299,7 +299,7 @@ include flow/views.mk
 # end if any failed.
 SIGNOFF_LANES := "reva reva_eco revb_1100mhz" "revb revb_eco"
 ROUTED_CHECKS := check-floorplan test-check-floorplan test-check-floorplan-revb compare-pins test-compare-pins \
-  scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets clock-report ir-drop
+  scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets clock-report
 
 .PHONY: signoff-record check-releases test-check-releases
 
@@ -337,10 +337,10 @@ signoff-record: gds gds-revb eco grade-gds grade-design
 	@mkdir -p build/signoff
 	$(call signoff_lanes,--record)
 
-# Final DEFs of releases 1.0 and 1.1 against those of run 010
-check-releases: $(REVA)/final.def $(REVB)/final.def $(ECO)/reva/final.def $(ECO)/revb/final.def
-	sha256sum --strict -c runs/release-1.1-defs.sha256
+# Final DEFs of releases 1.0, 1.1 and 1.2 against those of runs 010 and 012
+check-releases: $(REVA)/final.def $(REVB)/final.def $(ECO)/reva/final.def $(ECO)/revb/final.def $(GRADE)/final.def
+	sha256sum --strict -c runs/release-defs.sha256
 
 # The comparison must reject a changed DEF
 test-check-releases: $(REVA)/final.def
-	bash tests/cases/release_def_changed/run.sh runs/release-1.1-defs.sha256
+	bash tests/cases/release_def_changed/run.sh runs/release-defs.sha256

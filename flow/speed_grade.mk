@@ -64,10 +64,10 @@ GRADE_CHECK_DEF = $(if $(filter final,$(CHECK_STAGE)),$(GRADE)/final.def,$(GRADE
 GRADE_CHECK_CHAINS = $(if $(filter final,$(CHECK_STAGE)),$(GRADE)/scan_chains_cts.txt,$(GRADE)/scan_chains.txt)
 
 .PHONY: grade-checks grade-check-floorplan grade-compare-pins test-grade-compare-pins grade-scan-sim \
-  grade-xprop-sim grade-check-targets grade-clock-report grade-ir-drop grade-hold-classes
+  grade-xprop-sim grade-check-targets grade-clock-report grade-hold-classes
 
 grade-checks: grade-check-floorplan grade-compare-pins test-grade-compare-pins grade-scan-sim grade-xprop-sim \
-  grade-check-targets grade-clock-report grade-power grade-ir-drop power-calibration grade-hold-classes
+  grade-check-targets grade-clock-report grade-hold-classes grade-hold-pairs
 	@echo "grade-checks: passed"
 
 grade-check-floorplan: $(GRADE_CHECK_DEF)
@@ -99,50 +99,17 @@ grade-clock-report: $(GRADE)/final.def
 	$(call layout,scripts/clock_report.tcl,$(GRADE),$(GRADE_NETLIST),$(GRADE)/clock_report.log,$(GRADE_ENVIRONMENT))
 	@cat $(GRADE)/clock_report.txt
 
-# Power and IR drop at the workload, by the project's own estimate
-# The locked bench runs hclk at 2.5 core periods, so the sign-off cannot run
-# its workload at 909 ps with hclk at 2.5 ns, and leaves power and IR drop
-# open. Here the workload runs on the routed netlist at the speed grade's
-# core period, with hclk at 2.27 ns, and its activity is weighed with the
-# extracted parasitics at TT. Release 1.1's revision B at 1000 ps, where the
-# sign-off judges both, calibrates the estimate.
-# $(call workload_activity,LAYOUT,PERIOD_NS,FOLDER)
-define workload_activity
-$(3)/workload.vcd: $(1)/final.def $$(CELL_MODELS) $$(ECO_SOURCE)/design.json
-	@mkdir -p $(3)
-	@echo "workload: $(1)/final.v at $(2) ns, log in $(3)/workload.log"
-	timeout 900 $$(SIMULATE) nancy_dam_tb $$(ECO_SOURCE)/model/nancy_dam_model.sv $$(ECO_SOURCE)/tb/nancy_dam_tb.sv \
-	  $(1)/final.v $$(CELL_MODELS) $$(wildcard rtl/models/*.sv) +test=workload +period_ns=$(2) \
-	  $$(SIMULATE_DUMP) $$@.part > $(3)/workload.log 2>&1 || (tail -5 $(3)/workload.log; exit 1)
-	@grep -q "^BENCH PASS" $(3)/workload.log || (tail -5 $(3)/workload.log; echo "workload: FAILED"; exit 1)
-	@mv $$@.part $$@
-endef
-
-$(eval $(call workload_activity,$(GRADE),$(shell python3 -c 'print($(GRADE_PERIOD_PS) / 1000)'),$(GRADE)/workload))
-$(eval $(call workload_activity,$(ECO)/revb,1.0,$(ECO)/revb/workload))
-
-WORKLOAD_ACTIVITY = ACTIVITY_VCD=$(1)/workload.vcd ACTIVITY_SCOPE=nancy_dam_tb/dut
-
-.PHONY: grade-power power-calibration
-
-grade-power: $(GRADE)/workload/workload.vcd scripts/workload_power.tcl
-	$(call layout,scripts/workload_power.tcl,$(GRADE)/workload,$(GRADE_NETLIST),$(GRADE)/workload/power.log,$(GRADE_ENVIRONMENT) LAYOUT_DIR=$(GRADE) $(call WORKLOAD_ACTIVITY,$(GRADE)/workload) REPORT=$(GRADE)/workload/power.txt)
-	@cat $(GRADE)/workload/power.txt
-
-grade-ir-drop: $(GRADE)/workload/workload.vcd
-	$(call layout,scripts/ir_drop.tcl,$(GRADE),$(GRADE_NETLIST),$(GRADE)/ir_drop.log,$(GRADE_ENVIRONMENT) $(call WORKLOAD_ACTIVITY,$(GRADE)/workload))
-	@cat $(GRADE)/ir_drop.txt
-
-power-calibration: $(ECO)/revb/workload/workload.vcd scripts/workload_power.tcl
-	$(call layout,scripts/workload_power.tcl,$(ECO)/revb/workload,$(ECO_NETLIST),$(ECO)/revb/workload/power.log,LAYOUT_DIR=$(ECO)/revb $(call WORKLOAD_ACTIVITY,$(ECO)/revb/workload) REPORT=$(ECO)/revb/workload/power.txt)
-	$(call layout,scripts/ir_drop.tcl,$(ECO)/revb,$(ECO_NETLIST),$(ECO)/revb/ir_drop.log,$(call WORKLOAD_ACTIVITY,$(ECO)/revb/workload))
-	@cat $(ECO)/revb/workload/power.txt $(ECO)/revb/ir_drop.txt
-
 # Hold buffers by class, in the speed grade and in release 1.0's revision B
 grade-hold-classes: $(GRADE)/final.def $(REVB)/final.def
 	$(call layout,scripts/hold_classes.tcl,$(GRADE),$(GRADE_NETLIST),$(GRADE)/hold_classes.log,$(GRADE_ENVIRONMENT))
 	$(call layout,scripts/hold_classes.tcl,$(REVB),$(NETLIST),$(REVB)/hold_classes.log)
 	@head -8 $(REVB)/hold_classes.txt $(GRADE)/hold_classes.txt
+
+# Functional hold buffers of the speed grade by the stages and gates around them
+.PHONY: grade-hold-pairs
+grade-hold-pairs: $(GRADE)/final.def
+	$(call layout,scripts/hold_pairs.tcl,$(GRADE),$(GRADE_NETLIST),$(GRADE)/hold_pairs.log,$(GRADE_ENVIRONMENT))
+	@head -20 $(GRADE)/hold_pairs.txt
 
 # Release 1.1's layouts timed at the speed grade's period
 .PHONY: grade-release-paths

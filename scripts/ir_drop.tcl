@@ -15,20 +15,13 @@ read_checked_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(STAGE_DIR)/final.spef
 
-# Take a workload's activity where one is given
-if {[info exists ::env(ACTIVITY_VCD)]} {
-  puts "ir drop: activity of $::env(ACTIVITY_VCD)"
-  read_vcd -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_VCD)
-}
-
 # Give M8 and M9 the extraction rules' resistance
 # The platform leaves both at zero, and the drop analysis refuses such layers.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Set the macro powers of the sign-off limits
-# Cell power is vectorless, at the default activity of the inputs, unless a
-# workload's activity was read. A faster
+# Cell power is vectorless, at the default activity of the inputs. A faster
 # speed grade scales the macro powers with its clock.
 set macro_watts {}
 foreach {master watts} {fakeram7_256x32 0.003 fakeram7_128x64 0.004 fakeregfile_128x64 0.004} {

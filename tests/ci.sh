@@ -54,6 +54,10 @@ step "ECO: coverage of the patched sources" signoff run signoff/nancy_dam_reva_e
   --out build/signoff/ci-eco-coverage
 step "ECO: hand mutants of the changed logic" make eco-mutants
 
+# Speed grade: every bench run at its own clocks
+step "speed grade: bench at 909 ps with hclk at 2.5 ns" bash -c \
+  "make grade-design && signoff run signoff/nancy_dam_revb_1100mhz.toml --only lock,design,bench --out build/signoff/ci-bench-grade"
+
 # Unit benches
 for script in tests/unit/run_*.sh; do
   step "unit $(basename "$script" .sh)" bash "$script"

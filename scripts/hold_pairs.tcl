@@ -1,0 +1,125 @@
+# Nancy-DAM functional hold buffers by stage and clock gate
+
+source flow/settings.tcl
+set_thread_count $flow_threads
+set ::clock_tree_built 1
+load_corners $::env(STAGE_DIR)/final.odb
+foreach corner {slow fast} { read_spef -corner $corner $::env(STAGE_DIR)/final.spef }
+set fast [lindex [sta::scenes] 1]
+set block [ord::get_db_block]
+source scripts/hold_trace.tcl
+puts "hold pairs: $::env(STAGE_DIR), fast corner on the extracted layout"
+
+# Name of the clock gate, or the root, that clocks a register or macro
+# A register file reads on rclk and writes on wclk.
+proc gate_of {inst pins} {
+  foreach name $pins {
+    set pin [$inst findITerm $name]
+    if {$pin ne "NULL"} break
+  }
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "no clock pin on [$inst getName]" }
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] { return "root [$bterm getName]" }
+    set driver {}
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq {}} { return "none" }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} { return [string map {\\ ""} [$cell getName]] }
+    set net [[$cell findITerm A] getNet]
+  }
+  return "none"
+}
+
+# Early rising clock arrival at a clock pin, in ps
+proc rise_arrival {pins} {
+  if {![llength $pins]} { error "no clock pin to measure" }
+  set pin [lindex $pins 0]
+  with_output_to_variable text { report_arrival -scene $::fast -digits 3 $pin }
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):} $text -> early]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return $early
+}
+
+# Stage of a register: its name without bit, word and cell suffixes
+proc stage_of {name} {
+  regsub {\$_.*$} $name {} name
+  regsub {\[\d+\]$} $name {} name
+  regsub -all {\.g_word\[\d+\]} $name {} name
+  return $name
+}
+
+# Take each functional hold buffer's worst path at the fast corner
+set by_gates [dict create]
+set by_stages [dict create]
+set total 0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  if {[hold_class $inst] ne "functional path"} continue
+  set path ""
+  foreach candidate [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min -scenes $fast \
+                       -sort_by_slack -group_path_count 20 -endpoint_path_count 1] {
+    if {[get_name [get_property $candidate endpoint]] ne "SI"} { set path $candidate; break }
+  }
+  if {$path eq ""} { error "no functional hold path through [$inst getName]" }
+  set keys {}
+  foreach side {startpoint endpoint} pins {{CLK clk rclk} {CLK clk wclk}} {
+    set pin [get_property $path $side]
+    regsub {/[^/]+$} [get_full_name $pin] {} name
+    set cell [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$cell ne "NULL"} {
+      lappend keys [list [gate_of $cell $pins] [stage_of $name]]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      regsub {\[\d+\]$} $name {} bus
+      lappend keys [list "port $bus" "port $bus"]
+    } else {
+      error "no cell or port $name on the hold path through [$inst getName]"
+    }
+  }
+
+  lassign $keys launch capture
+
+  # Skew from the launch register's clock pin, or from the port's ideal clock
+  set launch_time 0.0
+  if {[lindex $launch 0] ne [lindex $launch 1]} {
+    regsub {/[^/]+$} [get_full_name [get_property $path startpoint]] {} start_cell
+    foreach name {CLK clk rclk} {
+      set pins [get_pins -quiet $start_cell/$name]
+      if {[llength $pins]} break
+    }
+    set launch_time [rise_arrival $pins]
+  }
+  set skew [expr {[$path target_clk_arrival] * 1e12 - $launch_time}]
+  set slack [expr {[$path slack] * 1e12}]
+  incr total
+
+  foreach {table key} [list by_gates [list [lindex $launch 0] [lindex $capture 0]] \
+                            by_stages [list [lindex $launch 1] [lindex $capture 1]]] {
+    if {![dict exists [set $table] $key]} { dict set $table $key {0 0.0 1e9} }
+    lassign [dict get [set $table] $key] count skews worst
+    dict set $table $key [list [incr count] [expr {$skews + $skew}] [expr {min($worst, $slack)}]]
+  }
+}
+
+# Report each table, largest first
+proc report_pairs {out title pairs} {
+  puts $out "\n$title"
+  puts $out [format "  %7s %10s %11s  %s" buffers "skew (ps)" "slack (ps)" "launch -> capture"]
+  set rows {}
+  dict for {key value} $pairs { lappend rows [concat $value [list $key]] }
+  foreach row [lsort -index 0 -integer -decreasing $rows] {
+    lassign $row count skews worst key
+    puts $out [format "  %7d %10.1f %11.1f  %s -> %s" $count [expr {$skews / $count}] $worst {*}$key]
+  }
+}
+
+set out [open $::env(STAGE_DIR)/hold_pairs.txt w]
+puts $out "functional hold buffers: $total in $::env(STAGE_DIR)/final.odb, fast corner, extracted"
+puts $out "skew is the capture clock's late arrival less the launch clock's early one, before pessimism removal"
+puts $out "(a port's launch clock is ideal), averaged over the buffers;"
+puts $out "slack is the worst hold slack of their paths with the buffers in place"
+report_pairs $out "by clock gate" $by_gates
+report_pairs $out "by stage" $by_stages
+close $out
+puts [exec cat $::env(STAGE_DIR)/hold_pairs.txt]
