@@ -4,6 +4,3 @@
 # Specify blocks are left out, so the kit's cell models run with zero delay
 # and no timing check can turn a register unknown.
 SIMULATE := poppy sim -nospecify --threads 4 --top
-
-# Dump the run's signals: $(SIMULATE) TOP FILES... $(SIMULATE_DUMP) FILE
-SIMULATE_DUMP := -vcd
