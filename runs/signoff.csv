@@ -54,6 +54,7 @@ nancy_dam_revb_1100mhz,exceptions,16
 nancy_dam_revb_1100mhz,hold_slack_ns,0.008264
 nancy_dam_revb_1100mhz,max_delays_ns,1.709
 nancy_dam_revb_1100mhz,period_ns,0.909
+nancy_dam_revb_1100mhz,power_mw,98.6365
 nancy_dam_revb_1100mhz,setup_slack_ns,0.015503
 nancy_dam_revb_1100mhz,synth_cells,33413
 nancy_dam_revb_1100mhz,timed_endpoints,45169

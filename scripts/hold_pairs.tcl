@@ -18,17 +18,13 @@ proc gate_of {inst pins} {
     if {$pin ne "NULL"} break
   }
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "no clock pin on [$inst getName]" }
-  set net [$pin getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] { return "root [$bterm getName]" }
-    set driver {}
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-    if {$driver eq {}} { return "none" }
-    set cell [$driver getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} { return [string map {\\ ""} [$cell getName]] }
-    set net [[$cell findITerm A] getNet]
+  set source [source_of [$pin getNet]]
+  if {[regexp {^port (.*)$} $source -> port]} { return "root $port" }
+  if {![regexp {^cell (.*)$} $source -> name] ||
+      ![string match ICG* [[[[ord::get_db_block] findInst $name] getMaster] getName]]} {
+    error "the clock of [$inst getName] comes from $source, not a clock gate or a port"
   }
-  return "none"
+  return [string map {\\ ""} $name]
 }
 
 # Early rising clock arrival at a clock pin, in ps
