@@ -143,3 +143,16 @@ it. Figures come from the runs named in runs/.
      - A nonzero offset[2:0] is a bounds fault with an event, no write and no
        count, judged in CHECK.
      - bench run ``malformed``
+   * - V1
+     - The speed grade runs ``clk`` at 909 ps with ``hclk`` at 2.5 ns. The
+       testbench set ``hclk`` to 2.5 ``clk`` periods, so no run had those
+       clocks: the crossings were never simulated at the ratio 2.75, and the
+       sign-off could not run the workload for power and IR drop.
+     - high
+     - The testbench takes the ``hclk`` period as a run option
+       (``+hclk_period_ns``). The speed grade's description runs every run at
+       909 ps and 2.5 ns, and the third random run of the released
+       revisions drifts ``hclk`` (2.531 ns against 1.0 ns) through every
+       phase of ``clk``.
+     - run 013 (bench, mutants and coverage at both settings); run 014
+       (sign-off of the speed grade, power and IR drop included)

@@ -301,7 +301,10 @@ What differs between the two parts:
      - 156.2 ps, 134.0 to 174.1 ps
    * - Power at the workload
      - 90.0 mW (sign-off, run 010)
-     - 98.7 mW (the project's estimate, run 011)
+     - 98.6 mW (sign-off, run 014)
+   * - Static IR drop, worst rail
+     - 0.88%, 6.16 mV (sign-off, run 010)
+     - 0.97%, 6.77 mV (sign-off, run 014)
    * - Macro powers for your IR budget
      - 3 mW and 4 mW
      - 3.3 mW and 4.4 mW
@@ -315,12 +318,11 @@ out most of their hold buffers. Port registers stay within 5% of the period
 of the mean at every corner. The order of flops in each scan chain is the
 part's own, in ``build/revb_1100mhz/scan_chains_cts.txt``.
 
-The part's power and IR drop were not judged by the sign-off, because its
-locked testbench runs ``hclk`` at 2.5 core periods and so cannot run the
-workload at 909 ps with ``hclk`` at 2.5 ns. The figures above are the
-project's own estimate, from the workload run on the routed netlist at
-909 ps with ``hclk`` following at 2.27 ns, which gives 90.1 mW on revision B
-at 1000 ps where the sign-off gives 90.0 mW.
+The part's function was simulated at its own clocks: every testbench run
+passes at 909 ps with ``hclk`` at 2.5 ns, a ratio of 2.75, on the RTL and on
+the synthesized and final netlists (run 014). Its power and IR drop come from
+the sign-off's workload at those clocks. The parent's budget of 0.5% at the M9
+straps holds for this part too, since 0.97% and 0.5% add to less than 2%.
 
 What was not checked
 --------------------
@@ -337,10 +339,8 @@ What was not checked
   ``hclk``, which the block's own SDC sets with ``set_max_delay``, so they
   may read those paths too tight. Every such path ends on a synchronizer or
   on held data inside the block, so the parent need not time them.
-- The 1.1 GHz part's power and IR drop rest on the project's own estimate,
-  not on the sign-off, and its testbench runs in simulation at 1000 ps with
-  ``hclk`` at 2.5 ns, the ratio that the locked testbench fixes, not at the
-  part's 909 ps.
+- The function was simulated at three clock ratios only: 2.5, 2.531 and
+  2.75 (the specification, Clocks and resets).
 - The input capacitance in the Liberty models is the layout tool's pin and
   wire load of each input, bus bits included; it was not compared with a
   parent's extraction.

@@ -15,10 +15,37 @@ plan).
 Clocks and resets
 -----------------
 
-The core runs on ``clk`` (1.0 GHz) and the AHB-Lite slave on ``hclk``
-(400 MHz). The two clocks are asynchronous. Each domain has its own active-low
-reset, which is synchronized inside the block and may be asserted and released
-at any time, independently of the other.
+The core runs on ``clk`` (1.0 GHz, or 1.1 GHz in the speed grade) and the
+AHB-Lite slave on ``hclk`` (400 MHz). The two clocks are asynchronous. Each
+domain has its own active-low reset, which is synchronized inside the block
+and may be asserted and released at any time, independently of the other.
+
+The clocks have no fixed ratio or phase. The function is specified for a
+``clk`` period of 1.0 ns or 0.909 ns with ``hclk`` at 2.5 ns, at any phase
+between the two. It depends on the ratio at one point only. Status bit 1 is
+set by sampling the core's reset level on ``hclk``, so the shortest core reset
+(8 ``clk`` cycles) must last longer than one ``hclk`` cycle. The testbench
+runs the function at three settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - ``hclk``
+     - Ratio
+     - Runs
+   * - 1.0 ns
+     - 2.5 ns
+     - 2.5
+     - every run of the released revisions but one
+   * - 1.0 ns
+     - 2.531 ns
+     - 2.531
+     - the third random run; its edges drift through every phase of ``clk``
+   * - 0.909 ns
+     - 2.5 ns
+     - 2.75
+     - every run of the speed grade
 
 .. list-table::
    :header-rows: 1

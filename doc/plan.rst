@@ -655,8 +655,14 @@ second review.
 Testbench
 ~~~~~~~~~
 
-``tests/run_bench.sh`` builds the bench with Verilator and runs every run. The
-sign-off command runs the same runs from ``design.json``.
+``tests/run_bench.sh`` builds the bench with Verilator and runs every run of a
+design description (``design.json`` unless another is named), as the sign-off
+command does. ``+period_ns`` sets the ``clk`` period and ``+hclk_period_ns``
+the ``hclk`` period, which is 2.5 ``clk`` periods when it is not given. The
+third random run sets ``hclk`` to 2.531 ns against the 1.0 ns ``clk``, so
+that the edges drift through every phase and the crossings are run at all of
+them. The speed grade's description runs every run at 0.909 ns with ``hclk``
+at 2.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -692,7 +698,7 @@ sign-off command runs the same runs from ``design.json``.
      - a fabric reset at each cycle of four kinds of transfer, each followed
        by a transfer in the first cycle after it; receive enable off and on
    * - ``test=random``
-     - all of the above mixed, three seeds
+     - all of the above mixed, three seeds, the third with ``hclk`` drifting
 
 ECO of release 1.1
 ------------------
@@ -751,9 +757,9 @@ as a 1.1 GHz speed grade (level ``nancy_dam_revb_1100mhz``), with release
 the same outline, pins, pin order, supplies and scan chains as revision B, so
 that integration can take either part unchanged. It is a full
 re-implementation from synthesis to GDS. Releases 1.0 and 1.1 stay as they
-are, and make rebuilds their final DEFs byte for byte
-(``make check-releases`` compares them with the digests of run 010's
-clean-checkout run).
+are, and make rebuilds their final DEFs, and release 1.2's speed grade, byte
+for byte (``make check-releases`` compares them with the digests of the
+clean-checkout runs 010 and 012).
 
 Targets
 ~~~~~~~
@@ -777,15 +783,13 @@ The I/O delays keep their values in ps, because the logic outside the block
 is unchanged. Scan shift, ``hclk``, the uncertainties, corners, cells, layers,
 outline, the SLVT share and the throughput and latency goals are unchanged.
 
-The testbench is locked for this part, and it runs ``hclk`` at 2.5 core
-periods. Its speed grade design description (``build/revb_1100mhz/design.json``)
-therefore keeps the bench's core period at 1000 ps, where ``hclk`` is the
-specification's 2.5 ns, and gives 909 ps as the timing target. The bench
-counts cycles, so its figures hold at either period, but the clocks' ratio
-of 2.75 at 1.1 GHz is not simulated, and the sign-off cannot run the
-workload for power and IR drop at 909 ps. ``make grade-power`` and
-``make grade-ir-drop`` estimate both from the workload run on the routed
-netlist at 909 ps, with ``hclk`` at 2.27 ns.
+The speed grade's design description (``build/revb_1100mhz/design.json``)
+runs every bench run at 909 ps with ``hclk`` at the specification's 2.5 ns,
+a ratio of 2.75, on the RTL and on the synthesized and final netlists. The
+sign-off's power and IR drop are judged on the workload at those clocks.
+Release 1.2's bench could only derive ``hclk`` from the core period, so its
+speed grade ran the bench at 1000 ps and judged neither. Release 1.3 gave the
+bench its own ``hclk`` period (run 013).
 
 Budgets
 ~~~~~~~
