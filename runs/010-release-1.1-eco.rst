@@ -235,3 +235,4 @@ Not checked
   fields from other bits than their comments say. The reference model
   follows the writes, so nothing fails, but those sections test less than
   they claim. The bench is frozen, and the patched bench keeps them.
+  Release 1.3 builds each of those entries from its fields (run 013).

@@ -25,3 +25,4 @@ run,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold,overflow,drc
 013-bench-clocks,2026-12-23,bench on RTL at 0.909 ns with hclk 2.5 ns and at 1.0 ns with hclk 2.531 ns (all runs pass),2,,,,,,,
 014-speed-grade-signoff,2026-12-23,sign-off rev B at 909 ps with hclk at 2.5 ns (all passed but record),2,40898,6511.0,15.5,0,+8.3 FF,0,0
 015-speed-grade-repeatability,2026-12-23,two clean-clone builds of the speed grade (every stage equal to release 1.2),2,40898,6511.0,,,,0,
+016-release-1.3,2026-12-23,clean-checkout sign-off rev B at 909 ps (SIGNOFF PASS with --release),2,40898,6511.0,15.5,0,+8.3 FF,0,0
