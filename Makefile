@@ -285,57 +285,60 @@ include flow/eco.mk
 # Release 1.2: revision B at the 1.1 GHz speed grade
 include flow/speed_grade.mk
 
+# Release 1.4: the next stepping's base of revision B
+include flow/base2.mk
+
 # Hand-off views of both revisions, from the ECO's layouts
 include flow/views.mk
 
-# Whole sign-off of every configuration, then the project's own checks on the
-# routed layouts
+# The project's own checks on the routed layouts, then the whole sign-off of
+# every configuration
 # This comes after the includes, whose folders its rules name.
 # Every stage is rebuilt from content stamps, so a clean checkout runs the
-# whole flow, the ECO and the speed grade. Every configuration is judged at
-# the release bars against the recorded figures, which make signoff-record
-# writes after a change. A sign-off run takes 20 to 45 minutes and up to about
-# 20 GB, so two run side by side. Every step runs, and the target fails at the
-# end if any failed.
-SIGNOFF_LANES := "reva reva_eco revb_1100mhz" "revb revb_eco"
+# whole flow, the ECO, the speed grade and the base. Every configuration is
+# judged at the release bars against the recorded figures, which make
+# signoff-record writes after a change. The configurations run one at a time,
+# because a mutant whose proof runs beside another run's mutants can time out
+# undecided, and an undecided mutant counts as a survivor. One run takes 15 to
+# 30 minutes and up to about 20 GB. Every step runs, and the target fails at
+# the end if any failed.
+SIGNOFF_CONFIGS := reva revb reva_eco revb_eco revb_1100mhz revb_base2 revb_base2_1100mhz
+SIGNOFF_JOBS := 8
 ROUTED_CHECKS := check-floorplan test-check-floorplan test-check-floorplan-revb compare-pins test-compare-pins \
   scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets clock-report
 
 .PHONY: signoff-record check-releases test-check-releases
 
-# Run the configurations of each lane in turn, the lanes side by side:
-# $(call signoff_lanes,OPTION)
-define signoff_lanes
+# Run every configuration in turn: $(call signoff_runs,OPTION)
+define signoff_runs
 	@status=0; \
-	for lane in $(SIGNOFF_LANES); do \
-	  (for config in $$lane; do \
-	    signoff run signoff/nancy_dam_$$config.toml $(1) --out build/signoff/$$config -j 4 \
-	      > build/signoff/$$config.log 2>&1; \
-	    echo "signoff: $$config exit $$?"; tail -1 build/signoff/$$config.log; \
-	  done) & \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/nancy_dam_$$config.toml $(1) --out build/signoff/$$config -j $(SIGNOFF_JOBS) \
+	    > build/signoff/$$config.log 2>&1; \
+	  echo "signoff: $$config exit $$?"; tail -1 build/signoff/$$config.log; \
+	  tail -1 build/signoff/$$config.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
-	wait; \
-	for lane in $(SIGNOFF_LANES); do for config in $$lane; do \
-	  tail -1 build/signoff/$$config.log | grep -q "^SIGNOFF PASS" || status=1; done; done; \
 	exit $$status
 endef
 
-signoff: gds gds-revb eco grade-gds grade-design
+SIGNOFF_LAYOUTS := gds gds-revb eco grade-gds grade-design base-gds base-design
+
+signoff: $(SIGNOFF_LAYOUTS)
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) signoff-runs || status=1; \
-	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks grade-checks check-views test-check-views \
+	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks grade-checks base-checks check-views test-check-views \
 	  check-releases test-check-releases || status=1; \
+	$(MAKE) signoff-runs || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; exit 1; fi; \
 	echo "signoff: every configuration and every own check passed"
 
 .PHONY: signoff-runs
 signoff-runs:
-	$(call signoff_lanes,--release)
+	$(call signoff_runs,--release)
 
-signoff-record: gds gds-revb eco grade-gds grade-design
+signoff-record: $(SIGNOFF_LAYOUTS)
 	@mkdir -p build/signoff
-	$(call signoff_lanes,--record)
+	$(call signoff_runs,--record)
 
 # Final DEFs of releases 1.0, 1.1 and 1.2 against those of runs 010 and 012
 check-releases: $(REVA)/final.def $(REVB)/final.def $(ECO)/reva/final.def $(ECO)/revb/final.def $(GRADE)/final.def

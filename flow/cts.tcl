@@ -222,6 +222,7 @@ proc group_root {parents gate} {
 if {$stage_gate_leaves} {
   set gates {}
   foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
     if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $carrier_gates} { lappend gates $inst }
   }
   set successors [stage_successors $gates]

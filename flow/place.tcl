@@ -2,7 +2,10 @@
 
 source flow/settings.tcl
 set_thread_count $flow_threads
-load_stage $::env(STAGE_DIR)/5_scan.odb
+# Start from the scan stage, or from a later one that the make file names
+set start_stage 5_scan
+if {[info exists ::env(PLACE_START)]} { set start_stage $::env(PLACE_START) }
+load_stage $::env(STAGE_DIR)/$start_stage.odb
 
 # Check the macros
 # Each must be fixed, inside the core, in R0 or MY, and clear of the others.

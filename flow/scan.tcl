@@ -182,12 +182,13 @@ if {$scan_step eq "swap"} {
   puts "restitched the chains by clock leaf: $changed scan inputs moved"
 
   # Remove buffers left driving nothing
+  # Spare cells are kept from the flow, and their buffers drive nothing.
   set removed 1
   set total_removed 0
   while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
       set output [$inst findITerm Y]
       set net [$output getNet]
       if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
@@ -228,10 +229,11 @@ if {$scan_step eq "swap"} {
   set dbu [$block getDbUnitsPerMicron]
 
   # Sort the scan flops by domain
+  # Spare flops, which the flow must not touch, stay out of the chains.
   set core_flops {}
   set fabric_flops {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     lassign [$inst getLocation] x y
     set entry [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     switch [clock_root [$inst findITerm CLK]] {

@@ -112,7 +112,7 @@ proc port_gates {gates} {
 proc stage_groups {} {
   set groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm CLK] getNet]
     while {![string match stage_clknet_* [$net getName]]} {
       set driver {}
