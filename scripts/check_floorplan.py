@@ -15,6 +15,7 @@ PLANNED_TOLERANCE = 0.3
 REPAIR_ALLOWANCE = 3.0
 SCAN_GROWTH_UM2 = 1.35 * 0.27 - 1.08 * 0.27
 MACRO_HALO = 1.08
+SPARE = re.compile(r"spare_\d+_\d+$")
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 MACRO_ORDER = ["fakeram7_256x32"] * 8 + ["fakeram7_128x64"] * 2 + ["fakeregfile_128x64"] * 2
 EDGES = {
@@ -352,7 +353,7 @@ def main():
                  f"the 11 clk chains are balanced ({min(core_lengths, default=0)} to {max(core_lengths, default=0)} flops)")
     check.expect(domains_ok, "chains 0 to 10 shift on clk and chain 11 on hclk")
     check.expect(ends_ok, "no chain ends on a synchronizer's first stage")
-    unchained = [n for n, (m, _) in design.components.items() if m.startswith("SDFH")]
+    unchained = [n for n, (m, _) in design.components.items() if m.startswith("SDFH") and not SPARE.match(n)]
     check.expect(sum(lengths.values()) == len(unchained), f"every one of {len(unchained)} scan flops is in a chain")
 
     print(f"floorplan check: {check.failures} failed")

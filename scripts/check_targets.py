@@ -13,6 +13,8 @@ PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"SDFH")
 PLAIN_FLOP = re.compile(r"(DFF|DHL|DLL|SDF)")
 CLOCK_GATE = re.compile(r"ICG")
+# Spare cells stay out of the chains and gate no clock.
+SPARE = re.compile(r"spare_\d+_\d+$")
 # Hold repair may use the kit's delay cells and RVT buffers.
 HOLD_CELL = re.compile(r"^(HB[1-4]xp67|BUFx[234])$")
 BUFFER = re.compile(r"(BUF|HB)")
@@ -125,12 +127,13 @@ def netlist_area(check, netlist, areas):
 
 
 def scan_structure(check, netlist, registers, gates):
-    scan = [n for n, m in netlist.cells.items() if SCAN_FLOP.match(m)]
-    plain = [n for n, m in netlist.cells.items() if PLAIN_FLOP.match(m) and not SCAN_FLOP.match(m)]
+    functional = {n: m for n, m in netlist.cells.items() if not SPARE.match(n)}
+    scan = [n for n, m in functional.items() if SCAN_FLOP.match(m)]
+    plain = [n for n, m in functional.items() if PLAIN_FLOP.match(m) and not SCAN_FLOP.match(m)]
     check.expect(not plain and len(scan) == registers,
                  f"full scan: {len(scan)} scan flops for {registers} synthesized registers, {len(plain)} others"
                  + (f" ({plain[0]})" if plain else ""))
-    clock_gates = [n for n, m in netlist.cells.items() if CLOCK_GATE.match(m)]
+    clock_gates = [n for n, m in functional.items() if CLOCK_GATE.match(m)]
     open_gates = []
     for name in clock_gates:
         source, inversions = netlist.source(netlist.pins[name].get("SE"))
@@ -178,6 +181,16 @@ def main():
         scan_structure(check, netlist, registers, gates)
         area = netlist_area(check, netlist, areas)
         print(f"note  cells, taps and macros fill {100.0 * area / core:.2f}% of the core")
+        spares = [m for n, m in netlist.cells.items() if SPARE.match(n)]
+        if spares:
+            spare_area = sum(areas.get(m, 0.0) for m in spares)
+            logic = sum(1 for m in netlist.cells.values() if not PHYSICAL.match(m))
+            with_spares = 100.0 * (synth_area + spare_area) / core
+            print(f"note  {len(spares)} spare cells ({spare_area:.1f} um2) beside {logic - len(spares)} others, "
+                  f"{100.0 * len(spares) / (logic - len(spares)):.2f}% of them")
+            check.expect(abs(with_spares - target) < 0.5,
+                         f"synthesized cells, macros and spares ({synth_area + spare_area:.1f} um2) fill "
+                         f"{with_spares:.2f}% of the core, {target:.0f}% wanted")
 
     print(f"target check: {check.failures} failed")
     sys.exit(1 if check.failures else 0)

@@ -10,8 +10,11 @@ puts "setup of $::env(LAYOUT_DIR) at a clk period of [get_property [get_clocks c
 report_worst_slack -max
 report_tns -max
 
-# Count the endpoints within 50 ps of failing by the units at both ends
-# A path's unit is the first part of its instance name, or the port.
+# Count the endpoints within a slack limit by the units at both ends
+# A path's unit is the first part of its instance name, or the port. The
+# limit is 50 ps unless SLACK_LIMIT_PS gives another.
+set slack_limit 50.0
+if {[info exists ::env(SLACK_LIMIT_PS)]} { set slack_limit $::env(SLACK_LIMIT_PS) }
 proc unit_of {pin} {
   set name [get_full_name $pin]
   if {[llength [get_ports -quiet $name]]} { return "port [regsub {\[.*$} $name {}]" }
@@ -21,7 +24,7 @@ set groups [dict create]
 set worst [dict create]
 set near 0
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max 50.0] {
+                -slack_max $slack_limit] {
   incr near
   set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
   dict incr groups $key
@@ -31,7 +34,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
 
 # Report the groups, worst first
 set out [open $::env(REPORT) w]
-puts $out "endpoints under 50 ps of setup slack at SS: $near"
+puts $out "endpoints under $slack_limit ps of setup slack at SS: $near"
 foreach key [lsort -command {apply {{a b} {
     upvar worst worst
     expr {[dict get $worst $a] < [dict get $worst $b] ? -1 : 1}

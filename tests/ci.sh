@@ -29,12 +29,18 @@ step "ECO: patched sources" make eco-source
 
 # Layout through placement, in the background beside the function checks
 # Both outlines and the speed grade are placed by one make, which orders
-# their shared stages. Equivalence and the early sign-off follow.
+# their shared stages. Equivalence and the early sign-off follow, then the
+# next stepping's base, which starts from the speed grade's stages.
 layout_steps() {
   step "placement of revision A and the speed grade" make -j 2 place grade-place
   step "flow" make ci-flow
   step "speed grade: early sign-off" make grade-early
   step "speed grade: floorplan check" make grade-check-floorplan
+  step "next stepping base: placement" make base-place
+  step "next stepping base: early sign-off" make base-early
+  step "next stepping base: floorplan check" make base-check-floorplan
+  step "next stepping base: spare distance check" make base-check-spares
+  step "spare check rejects a layout without a cluster that alone covers some cells" make test-base-check-spares
 }
 layout_steps &
 layout_job=$!
