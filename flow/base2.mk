@@ -145,3 +145,9 @@ base-group-paths: $(BASE)/final.def $(GRADE)/final.def
 	$(call layout,scripts/period_paths.tcl,$(BASE)/group_paths,$(GRADE_NETLIST),$(BASE)/group_paths/base_1000.log,CORE_PERIOD_PS=1000 GRADE_SETTINGS=$(BASE_SETTINGS) LAYOUT_DIR=$(BASE) REPORT=$(BASE)/group_paths/base_1000.txt SLACK_LIMIT_PS=241)
 	$(call layout,scripts/period_paths.tcl,$(BASE)/group_paths,$(GRADE_NETLIST),$(BASE)/group_paths/grade_909.log,$(GRADE_ENVIRONMENT) LAYOUT_DIR=$(GRADE) REPORT=$(BASE)/group_paths/grade_909.txt SLACK_LIMIT_PS=150)
 	@head -30 $(BASE)/group_paths/base_909.txt $(BASE)/group_paths/base_1000.txt $(BASE)/group_paths/grade_909.txt
+
+# Scan hold buffers by the registers around them, in shift mode
+.PHONY: base-hold-pairs-scan
+base-hold-pairs-scan: $(BASE)/final.def
+	$(call layout,scripts/hold_pairs.tcl,$(BASE),$(GRADE_NETLIST),$(BASE)/hold_pairs_scan.log,$(BASE_ENVIRONMENT) HOLD_CLASS=scan SHIFT_SDC=$(SHIFT_SDC))
+	@head -24 $(BASE)/hold_pairs_scan.txt

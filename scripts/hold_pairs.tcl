@@ -1,4 +1,9 @@
-# Nancy-DAM functional hold buffers by stage and clock gate
+# Nancy-DAM hold buffers of one class by stage and clock gate
+
+# The functional class by default, or the scan inputs with HOLD_CLASS=scan,
+# which is read in shift mode
+set scan_class [expr {[info exists ::env(HOLD_CLASS)] && $::env(HOLD_CLASS) eq "scan"}]
+if {$scan_class} { set ::env(FUNC_SDC) $::env(SHIFT_SDC) }
 
 source flow/settings.tcl
 set_thread_count $flow_threads
@@ -8,7 +13,7 @@ foreach corner {slow fast} { read_spef -corner $corner $::env(STAGE_DIR)/final.s
 set fast [lindex [sta::scenes] 1]
 set block [ord::get_db_block]
 source scripts/hold_trace.tcl
-puts "hold pairs: $::env(STAGE_DIR), fast corner on the extracted layout"
+puts "hold pairs: $::env(STAGE_DIR), fast corner on the extracted layout, $::env(FUNC_SDC)"
 
 # Name of the clock gate, or the root, that clocks a register or macro
 # A register file reads on rclk and writes on wclk.
@@ -46,19 +51,32 @@ proc stage_of {name} {
   return $name
 }
 
-# Take each functional hold buffer's worst path at the fast corner
+# Net at a register's clock pin, or a port's name
+proc leaf_of {pin} {
+  regsub {/[^/]+$} [get_full_name $pin] {} name
+  set cell [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$cell eq "NULL"} { return "port" }
+  set clock [$cell findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "none" }
+  return [[$clock getNet] getName]
+}
+
+# Take each hold buffer's worst path of the class at the fast corner
+set class [expr {$scan_class ? "scan input" : "functional path"}]
 set by_gates [dict create]
 set by_stages [dict create]
+set same_leaf 0
 set total 0
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} continue
-  if {[hold_class $inst] ne "functional path"} continue
+  if {[hold_class $inst] ne $class} continue
   set path ""
   foreach candidate [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min -scenes $fast \
                        -sort_by_slack -group_path_count 20 -endpoint_path_count 1] {
-    if {[get_name [get_property $candidate endpoint]] ne "SI"} { set path $candidate; break }
+    if {([get_name [get_property $candidate endpoint]] eq "SI") == $scan_class} { set path $candidate; break }
   }
-  if {$path eq ""} { error "no functional hold path through [$inst getName]" }
+  if {$path eq ""} { error "no $class hold path through [$inst getName]" }
+  if {[leaf_of [get_property $path startpoint]] eq [leaf_of [get_property $path endpoint]]} { incr same_leaf }
   set keys {}
   foreach side {startpoint endpoint} pins {{CLK clk rclk} {CLK clk wclk}} {
     set pin [get_property $path $side]
@@ -110,12 +128,14 @@ proc report_pairs {out title pairs} {
   }
 }
 
-set out [open $::env(STAGE_DIR)/hold_pairs.txt w]
-puts $out "functional hold buffers: $total in $::env(STAGE_DIR)/final.odb, fast corner, extracted"
+set report $::env(STAGE_DIR)/[expr {$scan_class ? "hold_pairs_scan.txt" : "hold_pairs.txt"}]
+set out [open $report w]
+puts $out "$class hold buffers: $total in $::env(STAGE_DIR)/final.odb, fast corner, extracted, [file tail $::env(FUNC_SDC)]"
+puts $out "launch and capture on one leaf net: $same_leaf of $total"
 puts $out "skew is the capture clock's late arrival less the launch clock's early one, before pessimism removal"
 puts $out "(a port's launch clock is ideal), averaged over the buffers;"
 puts $out "slack is the worst hold slack of their paths with the buffers in place"
 report_pairs $out "by clock gate" $by_gates
 report_pairs $out "by stage" $by_stages
 close $out
-puts [exec cat $::env(STAGE_DIR)/hold_pairs.txt]
+puts [exec cat $report]

@@ -115,6 +115,19 @@ gui::add_label [expr {$core_lx + 3.0}] [expr {($strip_ly + $strip_uy) / 2.0}] $s
   white $font_size
 puts "strip from y [format %.2f $strip_ly] to [format %.2f $strip_uy] um"
 
+# Highlight the spare cells, where a layout has them
+set spare_cells 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  gui::highlight_inst [$inst getName] 5
+  incr spare_cells
+}
+if {$spare_cells > 0} {
+  gui::add_label [expr {$core_lx + 3.0}] [expr {$strip_ly + 2.5}] "spare cells: $spare_cells, highlighted" \
+    "left center" white $font_size
+}
+puts "spare cells: $spare_cells"
+
 # Colour the macros by module
 # Each module has a highlight group and a text colour close to the group's.
 set colours {u_tag_lookup {1 #def865} u_window_check {3 #de94c9} u_counter_update {2 #7af8c9}}
