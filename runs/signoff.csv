@@ -59,6 +59,36 @@ nancy_dam_revb_1100mhz,setup_slack_ns,0.015503
 nancy_dam_revb_1100mhz,synth_cells,33413
 nancy_dam_revb_1100mhz,timed_endpoints,45169
 nancy_dam_revb_1100mhz,wire_length_um,442384
+nancy_dam_revb_base2,bench_latency_max_cycles,8
+nancy_dam_revb_base2,bench_submessages_per_kcycle,2000
+nancy_dam_revb_base2,cell_area_um2,6631.64
+nancy_dam_revb_base2,core_area_um2,19610.2
+nancy_dam_revb_base2,die_area_um2,20909.5
+nancy_dam_revb_base2,excepted_endpoints,676
+nancy_dam_revb_base2,exceptions,16
+nancy_dam_revb_base2,hold_slack_ns,0.004751
+nancy_dam_revb_base2,max_delays_ns,1.8
+nancy_dam_revb_base2,period_ns,1
+nancy_dam_revb_base2,power_mw,89.8257
+nancy_dam_revb_base2,setup_slack_ns,0.135052
+nancy_dam_revb_base2,synth_cells,33413
+nancy_dam_revb_base2,timed_endpoints,45169
+nancy_dam_revb_base2,wire_length_um,445926
+nancy_dam_revb_base2_1100mhz,bench_latency_max_cycles,8
+nancy_dam_revb_base2_1100mhz,bench_submessages_per_kcycle,2000
+nancy_dam_revb_base2_1100mhz,cell_area_um2,6631.64
+nancy_dam_revb_base2_1100mhz,core_area_um2,19610.2
+nancy_dam_revb_base2_1100mhz,die_area_um2,20909.5
+nancy_dam_revb_base2_1100mhz,excepted_endpoints,676
+nancy_dam_revb_base2_1100mhz,exceptions,16
+nancy_dam_revb_base2_1100mhz,hold_slack_ns,0.004751
+nancy_dam_revb_base2_1100mhz,max_delays_ns,1.709
+nancy_dam_revb_base2_1100mhz,period_ns,0.909
+nancy_dam_revb_base2_1100mhz,power_mw,98.6053
+nancy_dam_revb_base2_1100mhz,setup_slack_ns,0.044052
+nancy_dam_revb_base2_1100mhz,synth_cells,33413
+nancy_dam_revb_base2_1100mhz,timed_endpoints,45169
+nancy_dam_revb_base2_1100mhz,wire_length_um,445926
 nancy_dam_revb_eco,bench_latency_max_cycles,8
 nancy_dam_revb_eco,bench_submessages_per_kcycle,2000
 nancy_dam_revb_eco,cell_area_um2,6730.75
