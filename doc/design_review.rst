@@ -156,3 +156,68 @@ it. Figures come from the runs named in runs/.
        phase of ``clk``.
      - run 013 (bench, mutants and coverage at both settings); run 014
        (sign-off of the speed grade, power and IR drop included)
+   * - N1
+     - The next stepping has one mask set for revision B's slot, but release
+       1.3 had two layouts for it (release 1.1's revision B at 1.0 GHz and
+       the speed grade at 909 ps), so the parts could not be sorted by speed
+       at test from one die.
+     - high
+     - One base of revision B is built and signed off at both periods
+       (release 1.4).
+     - run 017 (sign-off of the base at 1.0 ns and 909 ps); the release run
+   * - N2
+     - No layout had spare cells in its base layers, so every late change
+       (release 1.1's took 3 cells) added and placed cells and could not be
+       made in metal alone.
+     - high
+     - The base carries 672 spare cells in 32 clusters, tied through cells
+       that a metal-only change can cut, with a distance check on every
+       logic cell.
+     - run 017; the spare check on the placed (CI) and final DEF
+   * - R11
+     - The speed grade closed at +15.5 ps (``wr_ready`` to the write output),
+       +20.2 ps (to the event queue) and +28.4 ps (to the counter update).
+       One spare NAND2 costs 16 to 23 ps at SS before its wire, and a
+       metal-only change can neither resize nor buffer, so a late change
+       there failed setup at 909 ps.
+     - high
+     - The plan derives a reserve of 34 ps (one two-input gate 27 um away,
+       derated) and says which changes behind ``wr_ready`` only the 1.0 GHz
+       part can take. Spare delay cells cover hold.
+     - run 017 (every pair of units at least +42.9 ps at 909 ps; sign-off
+       +44.1 ps)
+   * - R12
+     - The kit's 7.5-track libraries have no 2:1 mux cell, so a mix that
+       lists a MUX2 cannot be built.
+     - medium
+     - Every spare is named by its kit master, and a multiplexer is an AO22
+       with an inverter.
+     - the plan's table of masters; the spare check on the placed DEF
+   * - R13
+     - A distance check that counts taps and fill, or leaves the payload
+       band without clusters, fails a correct base, and removing one of
+       several covering clusters passes a broken one.
+     - medium
+     - Only logic cells are held to the distance, the payload band gets the
+       grid's clusters, and the failing case removes the cluster that alone
+       covers the most cells.
+     - ``make base-check-spares`` and ``tests/cases/spare_cluster_removed``
+       in CI and in ``make signoff``
+   * - R14
+     - The scan chains are already restitched leaf by leaf, yet the speed
+       grade keeps 559 scan hold buffers, so asking for that order changes
+       nothing; a functional bar of 600 against 416 leaves little room for
+       the tree's change with fixed clusters.
+     - medium
+     - The functional class is held to half of revision B's 3,013 and given
+       pair by pair against the speed grade; the scan class's cause is read
+       from its hold pairs in shift mode first.
+     - run 017 (hold classes and pairs)
+   * - R15
+     - Every configuration already had ``patience = 3``, and the loaded
+       release run still left mutants 12 and 27 undecided; two more
+       configurations add to the load.
+     - medium
+     - ``make signoff`` runs the configurations one at a time, so no two
+       mutant checks overlap.
+     - the release run of release 1.4

@@ -5,7 +5,9 @@ Nancy-DAM is delivered as two hard blocks from one netlist. Revision A fills
 the full outline and ships in the current stepping. Revision B is the same
 placement on an outline 53 rows lower, because the completion-event engine
 north of it takes the top 12% of the height in the next stepping. Release 1.2
-adds a 1.1 GHz part for revision B's slot, with a section of its own. This page
+adds a 1.1 GHz part for revision B's slot, and release 1.4 one base of
+revision B for both speed grades of the next stepping, each with a section of
+its own. This page
 tells you what you need to place either revision in the chip: the outline,
 the pins, the supplies, the clocks and the budgets that the block's timing
 assumes of you. The ports themselves are specified in the Nancy-DAM
@@ -323,6 +325,52 @@ passes at 909 ps with ``hclk`` at 2.5 ns, a ratio of 2.75, on the RTL and on
 the synthesized and final netlists (run 014). Its power and IR drop come from
 the sign-off's workload at those clocks. The parent's budget of 0.5% at the M9
 straps holds for this part too, since 0.97% and 0.5% add to less than 2%.
+
+The next stepping's base of revision B
+--------------------------------------
+
+The next stepping takes one layout for revision B's slot: release 1.4's base
+(``build/revb_base2``). A stepping has one mask set, so the 1.0 GHz and the
+1.1 GHz parts are the same layout, sorted by speed at test. The base is
+signed off at both periods (levels ``nancy_dam_revb_base2`` and
+``nancy_dam_revb_base2_1100mhz``). Release 1.1's revision B and release 1.2's
+speed grade stay available but are not for the next stepping. The base has
+release 1.1's function, revision B's outline, pins, pin order, supplies and
+scan ports, and 672 spare cells in 32 clusters for metal-only changes.
+``make views`` builds its views into ``build/views/revb_base2`` (SDC and
+Liberty at 1.0 ns) and ``build/views/revb_base2_1100mhz`` (at 909 ps). Both
+netlists hold the spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 017)
+     - 1.0 GHz part
+     - 1.1 GHz part
+   * - Worst setup slack at SS
+     - +135.1 ps
+     - +44.1 ps
+   * - Worst hold slack at FF
+     - +4.8 ps
+     - +4.8 ps
+   * - Power at the workload
+     - 89.8 mW
+     - 98.6 mW
+   * - Static IR drop, worst rail
+     - 0.88%, 6.16 mV
+     - 0.97%, 6.77 mV
+   * - Macro powers for your IR budget
+     - 3 mW and 4 mW
+     - 3.3 mW and 4.4 mW
+
+The I/O delays are those of revision B for both parts. Late changes in the
+logic behind ``wr_ready`` (the write output's ready handling, the event
+queue's room and the counter update's registers that wait on it) are bound by
+the port budget of 450 ps outside, which leaves 429 ps inside at 909 ps. A
+metal-only change there costs up to 34 ps of setup (one spare gate at the
+spare distance, the Nancy-DAM plan, ECO reserve), which the 1.1 GHz part has
+(+42.9 ps on those paths in run 017) but with little to spare, so such a change
+must be timed for both parts and may be limited to the 1.0 GHz part.
 
 What was not checked
 --------------------

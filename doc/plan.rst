@@ -886,3 +886,207 @@ the settings, ``flow/stage_gates.tcl``):
 The released revisions keep their hold buffers. In the speed grade the
 functional class falls to 416 buffers, against 3,013 in release 1.0's
 revision B (run 011).
+
+Next stepping base of release 1.4
+---------------------------------
+
+Revision B goes into the next stepping with one mask set, and its parts are
+sorted by speed at test. Release 1.3 had two layouts for that one slot
+(release 1.1's revision B at 1.0 GHz and the speed grade at 909 ps), and
+neither had spare cells, so every late change so far added and placed cells.
+Release 1.4 builds one base of revision B (``build/revb_base2``) that is
+signed off at both periods (levels ``nancy_dam_revb_base2`` at 1.0 ns and
+``nancy_dam_revb_base2_1100mhz`` at 909 ps) and carries spare cells for
+metal-only changes. Releases 1.0 to 1.3 stay as they are.
+
+The base is the speed grade with spare cells. It synthesizes release 1.1's
+patched sources at 909 ps, shares the speed grade's floorplan, macro, pin,
+power grid and scan stages, and then takes the spare clusters before
+placement (``flow/spares.tcl``, settings in ``flow/settings_base2.tcl``). From
+there the flow is the speed grade's: placement on revision A's outline, the
+cut to revision B, clock trees with the stage clock gates, routing and fill.
+Outline, macro places, pins, pin order, supplies and scan chains are
+revision B's, and the sign-off's frozen check holds ports, pins, pin order and
+outline against release 1.0's revision B. No RTL change was needed.
+
+Spare cells
+~~~~~~~~~~~
+
+The mix follows the changes that this design is likely to take late: a
+changed condition in the window check, the counter update or the event
+queue, a changed field in the write output, and hold repair after any of
+them. Release 1.1's change took 3 cells (an AO221, an AOI221 and an
+inverter). Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Count
+     - Use
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - inversion, a mux select
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - buffering a longer reconnection
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - an added term in a condition
+   * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``, ``AOI22x1_ASAP7_75t_L``
+     - 1 each
+     - a condition of three or four terms
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a 2:1 multiplexer, with an inverter for the select
+   * - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 1 each
+     - a compare or a parity bit
+   * - ``HB1xp67_ASAP7_75t_R``, ``HB2xp67_ASAP7_75t_R``
+     - 1 each
+     - hold repair
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - a constant one
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - an added register, of the design's own scan flop type
+   * - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - a clock gate for it
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 3
+     - ties the cluster's inputs, at most 16 each; also a constant zero
+
+The kit's 7.5-track libraries have no mux cell, so a 2:1 multiplexer is an
+AO22 with an inverter on the select. A cluster of 21 cells, 8.99 um of row
+in two rows of at most 5.4 um, covers a change of the size of release 1.1's
+three times over. Every spare input is on one of the cluster's tie-low cells,
+which a metal-only change can cut; no spare output is connected, and no
+spare is in a scan chain, so the 12 chains keep their lengths. The cells and
+their tie nets are marked do-not-touch, so that no repair of the flow uses or
+resizes them.
+
+The spare flops and the clock gate have their clock pins tied low rather
+than on a leaf of the tree. On a leaf, 32 flops and 32 gates would load the
+leaves (about 1.3 fF each) and take their share of clock power and skew in
+every part, for a flop that most steppings never use. Tied, a metal-only
+change that uses a flop must cut the clock pin from its tie and route it to
+the nearest leaf net, which adds one pin to that leaf (a few ps of its
+arrival) and must be timed as part of the change.
+
+Clusters stand on a square grid of 24.3 um (90 rows) over revision B's core,
+placed and fixed before global placement, so that the placer works round
+them. A grid point inside a macro or its halo takes the nearest free spot
+within half a pitch, or is dropped where there is none. The macro row leaves
+clusters in the south-west gap, above the window macros and in their
+channel. Four more clusters stand at the centre of the registers of the late
+logic (window check, counter update, event queue and write output), taken
+from the speed grade's placement of the same netlist. The payload band, which
+runs from west to east under the north edge, gets the grid's clusters like
+any other part of the core: the speed grade's global routes have no overflow,
+and a cluster takes 0.4% of its grid square. With the netlist of run 017:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without spares
+     - With spares
+   * - Clusters
+     - 
+     - 32 (28 on the grid, 4 at the late logic)
+   * - Cells, synthesized netlist and spares
+     - 33,413
+     - 34,085
+   * - Cell area, synthesized netlist and spares (um2)
+     - 5,096.1
+     - 5,170.7
+   * - Starting utilization on revision B's core
+     - 46.86%
+     - 47.24%
+   * - Cells, final layout
+     - 41,457
+     - 42,129
+   * - Cell area, final layout (um2)
+     - 6,557.0
+     - 6,631.6
+
+The 672 spare cells are 1.6% of the final layout's cells and take 74.6 um2.
+Both starting utilizations lie within half a point of the specification's
+47%.
+
+Every logic cell (taps, fill, tie cells and the spares themselves excepted)
+must lie within 27.0 um of a cell of each spare type. The grid's two rows over
+the cell band above the macros stand a quarter of the band's height from its
+edges, so a cell is at most 12.15 um across and 14.15 um up from a grid
+point. ``make base-check-spares`` holds the placed and the final DEF to that
+distance and to the ties, open outputs and chains above.
+``tests/cases/spare_cluster_removed`` removes the cluster that alone covers the
+most cells and expects the check to fail.
+
+ECO reserve
+~~~~~~~~~~~
+
+A late change puts a spare gate between a driver and a register, both up to
+the spare distance from the cluster, so it adds the gate and a wire of that
+length on each side. ``make base-eco-reserve`` (``scripts/eco_reserve.tcl``)
+times that against the unchanged path at SS with the late derate of 5%, from
+an INVx1 driver into a scan flop, with the kit's wire estimate
+(32.3 ohm and 0.173 fF per um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare gate, ps at SS
+     - 10.8 um
+     - 21.6 um
+     - 27.0 um
+   * - INVx2
+     - 2.5
+     - 10.3
+     - 14.6
+   * - NAND2x1, NOR2x1
+     - 13.5 to 14.2
+     - 25.6 to 26.7
+     - 32.2 to 33.5
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 15.4 to 18.9
+     - 27.5 to 30.9
+     - 34.0 to 37.5
+   * - XOR2x1, XNOR2x1
+     - 20.6 to 23.0
+     - 28.5 to 35.2
+     - 32.9 to 41.8
+   * - AO22x1 (the multiplexer)
+     - 32.5
+     - 45.3
+     - 52.2
+
+The reserve is therefore 34 ps: one two-input gate at the full spare
+distance. A multiplexer or an XOR at that distance needs 42 to 52 ps. The
+pitch follows from it: at 24.3 um the distance is 27 um, and halving the
+pitch would save about 12 ps a gate for four times the clusters. At FF with
+the early derate of 5%, one spare HB1xp67 adds 14.9 to 32.1 ps of hold and an
+HB2xp67 24.1 to 42.1 ps, from 5.4 um to 27 um away, which covers the 20 to
+57 ps of capture skew between consecutive stages with one or two cells.
+
+The closure aims for the reserve in the late logic at 909 ps. In run 017
+every pair of units has at least 42.9 ps at 909 ps on the flow's extraction,
+and the sign-off's worst path has +44.1 ps, so a change of one gate fits
+anywhere in both parts. Paths from ``wr_ready`` have 429 ps inside the block
+at 909 ps and are bound by that port budget, not by the logic behind them.
+At +42.9 to +71.1 ps they leave no room for a multiplexer or an XOR at the
+full spare distance, so such a change on those paths (the write output's
+ready handling, the event queue's room, the counter update's registers that
+wait on ``wr_ready``) is taken only by the 1.0 GHz part, where the same paths
+have 91 ps more, unless it uses a nearer cluster.
+
+Build
+~~~~~
+
+``make base-gds`` builds the base, ``make base-checks`` runs its own checks,
+and ``make views`` writes its views for each period into
+``build/views/revb_base2`` (1.0 ns) and ``build/views/revb_base2_1100mhz``
+(909 ps). The views hold the spare cells in the netlists, as do the netlists
+that the sign-off, the equivalence proof and LVS read.

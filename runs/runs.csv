@@ -26,3 +26,6 @@ run,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold,overflow,drc
 014-speed-grade-signoff,2026-12-23,sign-off rev B at 909 ps with hclk at 2.5 ns (all passed but record),2,40898,6511.0,15.5,0,+8.3 FF,0,0
 015-speed-grade-repeatability,2026-12-23,two clean-clone builds of the speed grade (every stage equal to release 1.2),2,40898,6511.0,,,,0,
 016-release-1.3,2026-12-23,clean-checkout sign-off rev B at 909 ps (SIGNOFF PASS with --release),2,40898,6511.0,15.5,0,+8.3 FF,0,0
+017-next-stepping-base,2026-12-23,sign-off base of rev B at 1.0 ns (SIGNOFF PASS with --record),2,42129,6631.6,135.1,0,+4.8 FF,0,0
+017-next-stepping-base,2026-12-23,sign-off base of rev B at 909 ps (SIGNOFF PASS with --record),2,42129,6631.6,44.1,0,+4.8 FF,0,0
+018-base-repeatability,2026-12-23,two clean-clone builds of the base (every stage equal to run 017),2,42129,6631.6,,,,0,
