@@ -151,3 +151,9 @@ base-group-paths: $(BASE)/final.def $(GRADE)/final.def
 base-hold-pairs-scan: $(BASE)/final.def
 	$(call layout,scripts/hold_pairs.tcl,$(BASE),$(GRADE_NETLIST),$(BASE)/hold_pairs_scan.log,$(BASE_ENVIRONMENT) HOLD_CLASS=scan SHIFT_SDC=$(SHIFT_SDC))
 	@head -24 $(BASE)/hold_pairs_scan.txt
+
+# Macro-pin hold buffers by the registers and macros around them
+.PHONY: base-hold-pairs-macro
+base-hold-pairs-macro: $(BASE)/final.def
+	$(call layout,scripts/hold_pairs.tcl,$(BASE),$(GRADE_NETLIST),$(BASE)/hold_pairs_macro.log,$(BASE_ENVIRONMENT) HOLD_CLASS=macro)
+	@head -24 $(BASE)/hold_pairs_macro.txt

@@ -249,11 +249,25 @@ The carrier class and the ``car_data`` pairs grow together (+445) for the
 cause above: the carrier registers are clocked 9.2 ps ahead of the mean at
 FF instead of 16.6 ps, and their inputs have no minimum input delay. The
 counter update's P-stage registers now stand 40.7 ps after the ungated
-registers that they feed, against 31.3 ps, because the tree came out one
-level shallower over the counter macros (the macro clock pins hang from
-``clknet_5_8__f_clk`` against ``clknet_6_9__f_clk``). The other pairs trade
-buffers between stages of the same data flow. The macro class grew from 263
-to 374; its pairs were not read.
+registers that they feed, against 31.3 ps. The tree over the counter came
+out differently (its macro clock pins hang from ``clknet_5_8__f_clk`` in the
+base and from ``clknet_6_9__f_clk`` in the speed grade); why the placement
+with clusters gave that tree was not traced further. The other pairs trade
+buffers between stages of the same data flow.
+
+The macro class grew from 263 to 374 for the same cause. By the registers
+and macros around them (``make base-hold-pairs-macro``, and the same script
+on the speed grade)::
+
+    base:  245  44.6 ps  u_counter_update.u_p_gate.u_icg -> root clk
+           110  29.9 ps  root clk -> root clk
+    grade: 169  33.1 ps  u_counter_update.u_p_gate.u_icg -> root clk
+            80  24.3 ps  root clk -> root clk
+
+The counter update's P-stage registers (``p_entry``, ``p_index``) write the
+two counter register files, whose clock pins hang on the ungated tree, and
+in the base those pins stand 44.6 ps after the P stage at FF against 33.1 ps.
+The rest are the table bridge's held words into the tag macros.
 
 The scan class was read in shift mode first (``make base-hold-pairs-scan``)::
 
@@ -321,7 +335,6 @@ limits and are estimates.
 Not checked
 -----------
 
-- The macro class's pairs were not read.
 - The reserve is timed from an INVx1 driver into a scan flop with the kit's
   wire estimate, not on the routed layout's own paths.
 - The spare flops and the clock gate were not simulated; their clock pins

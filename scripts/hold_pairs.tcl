@@ -1,8 +1,11 @@
 # Nancy-DAM hold buffers of one class by stage and clock gate
 
-# The functional class by default, or the scan inputs with HOLD_CLASS=scan,
-# which is read in shift mode
-set scan_class [expr {[info exists ::env(HOLD_CLASS)] && $::env(HOLD_CLASS) eq "scan"}]
+# The functional class by default, the macro pins with HOLD_CLASS=macro, or
+# the scan inputs with HOLD_CLASS=scan, which are read in shift mode
+set hold_class functional
+if {[info exists ::env(HOLD_CLASS)]} { set hold_class $::env(HOLD_CLASS) }
+if {$hold_class ni {functional macro scan}} { error "unknown hold class $hold_class" }
+set scan_class [expr {$hold_class eq "scan"}]
 if {$scan_class} { set ::env(FUNC_SDC) $::env(SHIFT_SDC) }
 
 source flow/settings.tcl
@@ -62,7 +65,7 @@ proc leaf_of {pin} {
 }
 
 # Take each hold buffer's worst path of the class at the fast corner
-set class [expr {$scan_class ? "scan input" : "functional path"}]
+set class [dict get {functional "functional path" macro "macro pin" scan "scan input"} $hold_class]
 set by_gates [dict create]
 set by_stages [dict create]
 set same_leaf 0
@@ -128,7 +131,7 @@ proc report_pairs {out title pairs} {
   }
 }
 
-set report $::env(STAGE_DIR)/[expr {$scan_class ? "hold_pairs_scan.txt" : "hold_pairs.txt"}]
+set report $::env(STAGE_DIR)/[expr {$hold_class eq "functional" ? "hold_pairs.txt" : "hold_pairs_$hold_class.txt"}]
 set out [open $report w]
 puts $out "$class hold buffers: $total in $::env(STAGE_DIR)/final.odb, fast corner, extracted, [file tail $::env(FUNC_SDC)]"
 puts $out "launch and capture on one leaf net: $same_leaf of $total"
