@@ -2,8 +2,8 @@
 
 include = "signoff/nancy_dam_reva.limits.toml"
 design = "design.json"
-# Two release runs go side by side, so every time-out is tripled and the
-# mutants' proofs can finish.
+# The release run times each configuration's checks side by side, so every
+# time-out is tripled and the mutants' proofs can finish.
 patience = 3
 
 # The routed layout; -D layout=FOLDER judges another build of it

@@ -2,9 +2,10 @@
 
 include = "signoff/nancy_dam_reva.limits.toml"
 design = "build/eco/source/design.json"
-# Two release runs go side by side, so every time-out is tripled and the
-# mutants' proofs can finish.
-patience = 3
+# The proof that mutant 12 of the patched sources is equivalent needs more
+# than the 15 CPU seconds that a tripled time-out gives (run 019), so every
+# time-out is six times the default.
+patience = 6
 
 # The routed layout; -D layout=FOLDER judges another build of it
 [vars]
