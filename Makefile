@@ -340,8 +340,9 @@ signoff-record: $(SIGNOFF_LAYOUTS)
 	@mkdir -p build/signoff
 	$(call signoff_runs,--record)
 
-# Final DEFs of releases 1.0, 1.1 and 1.2 against those of runs 010 and 012
-check-releases: $(REVA)/final.def $(REVB)/final.def $(ECO)/reva/final.def $(ECO)/revb/final.def $(GRADE)/final.def
+# Final DEFs of releases 1.0, 1.1, 1.2 and 1.4 against those of runs 010, 012 and 019
+check-releases: $(REVA)/final.def $(REVB)/final.def $(ECO)/reva/final.def $(ECO)/revb/final.def $(GRADE)/final.def \
+  $(BASE)/final.def
 	sha256sum --strict -c runs/release-defs.sha256
 
 # The comparison must reject a changed DEF
