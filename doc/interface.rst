@@ -6,7 +6,8 @@ submessages, looks up each submessage's tag, checks it against its window and
 issues one write request per submessage. Flagged submessages, and every
 submessage to a window set to count all, count towards a per-window completion
 counter, and threshold crossings, tag misses and bounds
-faults leave as completion events. Software loads the tables over AHB-Lite.
+faults leave as completion events (apart from faults on a quiet window).
+Software loads the tables over AHB-Lite.
 
 This page gives everything that is seen at the ports and in the registers.
 The pipeline that implements it is described in the plan (Nancy-DAM design
@@ -281,7 +282,7 @@ Each submessage is judged by the first row of this table that applies.
      - The window entry is not valid, has no write permission, the length is
        over 56, offset bits 2:0 are not zero, or offset + length exceeds the
        window size
-     - bounds fault
+     - bounds fault, or none if window entry bit 55 (quiet window) is set
      - no
      - no
    * - 4
@@ -435,7 +436,9 @@ wins. Software keeps the tags of a set distinct.
      - size in 4 KB pages
    * - 54
      - count every submessage
-   * - 61:55
+   * - 55
+     - quiet window
+   * - 61:56
      - reserved, stored as written
    * - 62
      - write permission
@@ -448,6 +451,16 @@ A window write that sets or clears the bit takes effect at its point in the
 stream, like any other table write. Release 1.0's layouts lack the bit: in
 them bit 54 is reserved, stored as written, and only flagged submessages
 count. The bit is added to both revisions by the ECO of release 1.1.
+
+With bit 55 set, a submessage that fails the window's bounds check (row 3 of
+the submessage outcome table) raises no event, whether the entry is valid or
+not. It is still dropped without a write request and does not count. A
+malformed carrier and a tag miss raise their events whatever the bit holds,
+and two lanes of one pair each follow the bit of their own window. A window
+write that sets or clears the bit takes effect at its point in the stream.
+Only the next stepping's base has the bit, which the ECO of release 1.5 adds
+to it. In every other layout bit 55 is reserved, stored as written, and every
+bounds fault raises its event.
 
 .. list-table:: Counter entry
    :header-rows: 1

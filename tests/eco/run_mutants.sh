@@ -1,38 +1,51 @@
 #!/usr/bin/env bash
-# Hand mutants of the count-every-submessage ECO
+# Hand mutants of an ECO's changed logic
 set -u
 
-if [ $# -ne 2 ]; then
-  echo "usage: $0 COPY BUILD"
-  echo "COPY holds rtl, model, tb, tests and design.json with eco/count_every_submessage applied"
+here=$(cd "$(dirname "$0")" && pwd)
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+  echo "usage: $0 COPY BUILD [LIST]"
+  echo "COPY holds rtl, model, tb, tests and design.json with the change's patches applied"
+  echo "LIST names the change's mutants (default $here/count_every_submessage.mutants)"
   exit 2
 fi
 copy=$(cd "$1" && pwd) || exit 2
 mkdir -p "$2" || exit 2
 build=$(cd "$2" && pwd)
+list=${3:-$here/count_every_submessage.mutants}
 jobs=${JOBS:-4}
 start_all=$(date +%s)
 
-# MUTANT_RUNS lists the bench runs given to each mutant, separated by semicolons
-IFS=';' read -r -a runs <<< "${MUTANT_RUNS:-+test=counters;+test=tables;+test=random +seed=1}"
+# Read the list: the mutated file, the bench runs, and one mutant a line as
+# "name: text -> replacement", where the text stands on exactly one line
+file=""
+list_runs=""
+mutants=()
+while IFS= read -r line || [ -n "$line" ]; do
+  case "$line" in
+    ''|'#'*) ;;
+    'file: '*) file=${line#file: } ;;
+    'runs: '*) list_runs=${line#runs: } ;;
+    *': '*' -> '*) mutants+=("$line") ;;
+    *) echo "$list: cannot read the line '$line'"; exit 2 ;;
+  esac
+done < "$list" || { echo "cannot read $list"; exit 2; }
+if [ -z "$file" ] || [ -z "$list_runs" ] || [ ${#mutants[@]} -eq 0 ]; then
+  echo "$list needs a file, runs and at least one mutant"
+  exit 2
+fi
 
-# Name, changed line and right-hand side of each mutant
-every_line='count_every\[l\] *= *bank_rdata\[s4_window\[l\]\[0\]\]\[54\];'
-counts_line='counts\[l\] *= *s4_header\[l\]\.flag || count_every\[l\];'
-mutants=(
-  "stuck_at_0|every|1'b0"
-  "stuck_at_1|every|1'b1"
-  "bank_inverted|every|bank_rdata[!s4_window[l][0]][54]"
-  "bit_53|every|bank_rdata[s4_window[l][0]][53]"
-  "bit_55|every|bank_rdata[s4_window[l][0]][55]"
-  "lane_1_ignored|every|l != 1 && bank_rdata[s4_window[l][0]][54]"
-  "lane_0_ignored|every|l != 0 && bank_rdata[s4_window[l][0]][54]"
-  "or_to_and|counts|s4_header[l].flag && count_every[l]"
-)
+# MUTANT_RUNS, if set, replaces the list's runs. Both separate the runs by semicolons.
+IFS=';' read -r -a runs <<< "${MUTANT_RUNS:-$list_runs}"
+for i in "${!runs[@]}"; do
+  runs[i]=$(echo "${runs[i]}" | sed 's/^ *//; s/ *$//')
+done
 
-for line in "$every_line" "$counts_line"; do
-  if [ "$(grep -c "$line" "$copy/rtl/window_check.sv")" != 1 ]; then
-    echo "the line '$line' is not in $copy/rtl/window_check.sv exactly once"
+for entry in "${mutants[@]}"; do
+  text=${entry#*: }
+  text=${text%% -> *}
+  if [ "$(grep -cF -- "$text" "$copy/$file")" != 1 ]; then
+    echo "the line '$text' is not in $copy/$file exactly once"
     exit 1
   fi
 done
@@ -50,7 +63,10 @@ echo "baseline passed in $(( $(date +%s) - start_all )) s"
 survived=0
 broken=0
 for entry in "${mutants[@]}"; do
-  IFS='|' read -r name target rhs <<< "$entry"
+  name=${entry%%: *}
+  text=${entry#*: }
+  replacement=${text#* -> }
+  text=${text%% -> *}
   work="$build/$name"
   start=$(date +%s)
 
@@ -58,14 +74,11 @@ for entry in "${mutants[@]}"; do
   rm -rf "$work"
   mkdir -p "$work/copy"
   cp -r "$copy/rtl" "$copy/model" "$copy/tb" "$copy/design.json" "$work/copy/"
-  if [ "$target" = counts ]; then
-    pattern='\(counts\[l\] *= *\)s4_header\[l\]\.flag || count_every\[l\];'
-  else
-    pattern='\(count_every\[l\] *= *\)bank_rdata\[s4_window\[l\]\[0\]\]\[54\];'
-  fi
-  sed "s#$pattern#\1${rhs//&/\\&};#" "$copy/rtl/window_check.sv" > "$work/copy/rtl/window_check.sv"
-  changed=$(diff "$copy/rtl/window_check.sv" "$work/copy/rtl/window_check.sv" | grep -c '^>')
-  if [ "$changed" != 1 ] || ! grep -qF "= $rhs;" "$work/copy/rtl/window_check.sv"; then
+  source_text=$(cat "$copy/$file"; echo x)
+  source_text=${source_text%x}
+  printf '%s' "${source_text/"$text"/"$replacement"}" > "$work/copy/$file"
+  changed=$(diff "$copy/$file" "$work/copy/$file" | grep -c '^>')
+  if [ "$changed" != 1 ] || ! grep -qF -- "$replacement" "$work/copy/$file"; then
     echo "$name: could not apply the mutant"
     broken=$((broken + 1))
     continue
