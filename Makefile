@@ -288,6 +288,9 @@ include flow/speed_grade.mk
 # Release 1.4: the next stepping's base of revision B
 include flow/base2.mk
 
+# Release 1.5: the quiet-window change on the base's spare cells
+include flow/quiet.mk
+
 # Hand-off views of both revisions, from the ECO's layouts
 include flow/views.mk
 
@@ -302,7 +305,8 @@ include flow/views.mk
 # undecided, and an undecided mutant counts as a survivor. One run takes 15 to
 # 30 minutes and up to about 20 GB. Every step runs, and the target fails at
 # the end if any failed.
-SIGNOFF_CONFIGS := reva revb reva_eco revb_eco revb_1100mhz revb_base2 revb_base2_1100mhz
+SIGNOFF_CONFIGS := reva revb reva_eco revb_eco revb_1100mhz revb_base2 revb_base2_1100mhz revb_base2_eco \
+  revb_base2_eco_1100mhz
 SIGNOFF_JOBS := 8
 ROUTED_CHECKS := check-floorplan test-check-floorplan test-check-floorplan-revb compare-pins test-compare-pins \
   scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets clock-report
@@ -321,12 +325,12 @@ define signoff_runs
 	exit $$status
 endef
 
-SIGNOFF_LAYOUTS := gds gds-revb eco grade-gds grade-design base-gds base-design
+SIGNOFF_LAYOUTS := gds gds-revb eco grade-gds grade-design base-gds base-design base-eco quiet-design
 
 signoff: $(SIGNOFF_LAYOUTS)
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks grade-checks base-checks check-views test-check-views \
+	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks grade-checks base-checks base-eco-checks check-views test-check-views \
 	  check-releases test-check-releases || status=1; \
 	$(MAKE) signoff-runs || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; exit 1; fi; \

@@ -18,20 +18,24 @@ eco: $(ECO)/reva/final.gds $(ECO)/revb/final.gds $(ECO_PROOFS)
 eco-proof: $(ECO_PROOFS)
 eco-source: $(ECO_SOURCE)/design.json
 
-# Patched copy of the sources, bench and model
-$(ECO_SOURCE)/inputs.sum: $(RTL) $(wildcard rtl/models/*.sv) model/nancy_dam_model.sv tb/nancy_dam_tb.sv \
-  tests/run_bench.sh design.json scripts/eco_design.py $(ECO_PATCHES) FORCE
-	$(stamp)
+# Patched copy of the sources, bench and model: $(call patched_copy,FOLDER,PATCHES)
+define patched_copy
+$(1)/inputs.sum: $(RTL) $(wildcard rtl/models/*.sv) model/nancy_dam_model.sv tb/nancy_dam_tb.sv \
+  tests/run_bench.sh design.json scripts/eco_design.py $(2) FORCE
+	$$(stamp)
 
-$(ECO_SOURCE)/design.json: $(ECO_SOURCE)/inputs.sum
-	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl model tb $(ECO_SOURCE)/
-	cp tests/run_bench.sh $(ECO_SOURCE)/tests/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@
+$(1)/design.json: $(1)/inputs.sum
+	rm -rf $(1)/rtl $(1)/model $(1)/tb $(1)/tests
+	mkdir -p $(1)/tests
+	cp -r rtl model tb $(1)/
+	cp tests/run_bench.sh $(1)/tests/
+	@for patch in $(2); do \
+	  echo "eco: applying $$$$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(1) < $$$$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(1) > $$@
+endef
+
+$(eval $(call patched_copy,$(ECO_SOURCE),$(ECO_PATCHES)))
 
 $(ECO_RTL): $(ECO_SOURCE)/design.json ;
 

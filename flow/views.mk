@@ -14,9 +14,11 @@ VIEWS_SOURCE_REVB ?= build/eco/revb
 
 .PHONY: views views-reva views-revb views-revb_1100mhz views-revb_base2 views-revb_base2_1100mhz check-views \
   check-views-reva check-views-revb check-views-revb_1100mhz check-views-revb_base2 check-views-revb_base2_1100mhz \
+  views-revb_base2_eco views-revb_base2_eco_1100mhz check-views-revb_base2_eco check-views-revb_base2_eco_1100mhz \
   test-check-views test-check-views-cap
 
-views: views-reva views-revb views-revb_1100mhz views-revb_base2 views-revb_base2_1100mhz
+views: views-reva views-revb views-revb_1100mhz views-revb_base2 views-revb_base2_1100mhz views-revb_base2_eco \
+  views-revb_base2_eco_1100mhz
 
 # Views of one revision: $(call revision_views,REVISION,FOLDER,SOURCE[,ENVIRONMENT])
 # The views are made from the routed database in SOURCE. ENVIRONMENT gives a
@@ -68,9 +70,11 @@ $(eval $(call revision_views,revb_1100mhz,$(VIEWS)/revb_1100mhz,$(GRADE),$(GRADE
 # The next stepping's base has one set of views for each period
 $(eval $(call revision_views,revb_base2,$(VIEWS)/revb_base2,$(BASE),CORE_PERIOD_PS=1000 GRADE_SETTINGS=$(BASE_SETTINGS)))
 $(eval $(call revision_views,revb_base2_1100mhz,$(VIEWS)/revb_base2_1100mhz,$(BASE),$(BASE_ENVIRONMENT)))
+$(eval $(call revision_views,revb_base2_eco,$(VIEWS)/revb_base2_eco,$(BASE_ECO),CORE_PERIOD_PS=1000 GRADE_SETTINGS=$(BASE_SETTINGS)))
+$(eval $(call revision_views,revb_base2_eco_1100mhz,$(VIEWS)/revb_base2_eco_1100mhz,$(BASE_ECO),$(BASE_ENVIRONMENT)))
 
 check-views: check-views-reva check-views-revb check-views-revb_1100mhz check-views-revb_base2 \
-  check-views-revb_base2_1100mhz
+  check-views-revb_base2_1100mhz check-views-revb_base2_eco check-views-revb_base2_eco_1100mhz
 
 # The view check must reject a moved LEF pin, a dropped Liberty pin and an
 # input pin without a capacitance
