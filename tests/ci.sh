@@ -45,29 +45,60 @@ layout_steps() {
 layout_steps &
 layout_job=$!
 
-# Function: sources, bench, mutants and coverage
-step "bench revision A" signoff run signoff/nancy_dam_reva.toml --only lock,design,bench --out build/signoff/ci-bench-reva
-step "bench revision B" signoff run signoff/nancy_dam_revb.toml --only lock,design,bench --out build/signoff/ci-bench-revb
-step "mutants" signoff run signoff/nancy_dam_reva.toml --only mutants --out build/signoff/ci-mutants
-step "coverage" signoff run signoff/nancy_dam_reva.toml --only coverage --out build/signoff/ci-coverage
+# Function checks in three lanes beside the layout, each at pinned jobs
+# A lane's steps run in turn, and every verdict goes to the shared file.
+JOBS=${CI_JOBS:-3}
+export JOBS
 
-# Release 1.1: the patched copy's bench, mutants, coverage and hand mutants
-step "ECO: bench of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only lock,design,bench \
-  --out build/signoff/ci-eco-bench
-step "ECO: mutants of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only mutants \
-  --out build/signoff/ci-eco-mutants
-step "ECO: coverage of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only coverage \
-  --out build/signoff/ci-eco-coverage
-step "ECO: hand mutants of the changed logic" make eco-mutants
+# Release 1.0: sources, bench, mutants and coverage
+function_lane() {
+  step "bench revision A" signoff run signoff/nancy_dam_reva.toml --only lock,design,bench \
+    --out build/signoff/ci-bench-reva -j "$JOBS"
+  step "bench revision B" signoff run signoff/nancy_dam_revb.toml --only lock,design,bench \
+    --out build/signoff/ci-bench-revb -j "$JOBS"
+  step "mutants" signoff run signoff/nancy_dam_reva.toml --only mutants --out build/signoff/ci-mutants -j "$JOBS"
+  step "coverage" signoff run signoff/nancy_dam_reva.toml --only coverage --out build/signoff/ci-coverage -j "$JOBS"
+}
 
-# Speed grade: every bench run at its own clocks
-step "speed grade: bench at 909 ps with hclk at 2.5 ns" bash -c \
-  "make grade-design && signoff run signoff/nancy_dam_revb_1100mhz.toml --only lock,design,bench --out build/signoff/ci-bench-grade"
+# Release 1.1 and the speed grade: the patched copy's bench, mutants,
+# coverage and hand mutants, then every bench run at the grade's clocks
+eco_lane() {
+  step "ECO: bench of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only lock,design,bench \
+    --out build/signoff/ci-eco-bench -j "$JOBS"
+  step "ECO: mutants of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only mutants \
+    --out build/signoff/ci-eco-mutants -j "$JOBS"
+  step "ECO: coverage of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only coverage \
+    --out build/signoff/ci-eco-coverage -j "$JOBS"
+  step "ECO: hand mutants of the changed logic" make eco-mutants
+  step "speed grade: bench at 909 ps with hclk at 2.5 ns" bash -c \
+    "make grade-design && signoff run signoff/nancy_dam_revb_1100mhz.toml --only lock,design,bench \
+    --out build/signoff/ci-bench-grade -j $JOBS"
+}
 
-# Unit benches
-for script in tests/unit/run_*.sh; do
-  step "unit $(basename "$script" .sh)" bash "$script"
-done
+# Release 1.5: the quiet-window sources, and the unit benches
+quiet_lane() {
+  step "quiet window: bench of the patched sources" bash -c \
+    "make quiet-design && signoff run signoff/nancy_dam_revb_base2_eco.toml --only lock,design,bench \
+    --out build/signoff/ci-quiet-bench -j $JOBS"
+  step "quiet window: mutants of the patched sources" signoff run signoff/nancy_dam_revb_base2_eco.toml \
+    --only mutants --out build/signoff/ci-quiet-mutants -j "$JOBS"
+  step "quiet window: coverage of the patched sources" signoff run signoff/nancy_dam_revb_base2_eco.toml \
+    --only coverage --out build/signoff/ci-quiet-coverage -j "$JOBS"
+  step "quiet window: hand mutants of the changed logic" make quiet-mutants
+  for script in tests/unit/run_*.sh; do
+    step "unit $(basename "$script" .sh)" bash "$script"
+  done
+}
+
+# The patched copies first, which the lanes share
+step "quiet window: patched sources" make quiet-source
+
+function_lane &
+function_job=$!
+eco_lane &
+eco_job=$!
+quiet_lane
+wait "$function_job" "$eco_job"
 
 # Checks of the placed layouts
 wait "$layout_job"
