@@ -221,3 +221,55 @@ it. Figures come from the runs named in runs/.
      - ``make signoff`` runs the configurations one at a time, so no two
        mutant checks overlap.
      - the release run of release 1.4
+   * - N3
+     - A late function (window entry bit 55) has to reach the next stepping
+       on the frozen base, where no cell may be added, moved or resized and
+       the masks from V4 up are already made.
+     - high
+     - The change is mapped onto 10 spare cells and routed on M1 to M4 with
+       every other wire held; the frozen check holds the base layers, the
+       clock tree and V4 to M9.
+     - run 020; ``frozen`` in both configurations of the changed base
+   * - R16
+     - Each lane takes its own spare gates, so clusters lose part of their
+       mix; with the base's rules the spare check fails on the changed DEF,
+       and a used spare would be measured as a logic cell.
+     - high
+     - The base's rules stay on the base's DEF. On the changed DEF the used
+       spares are held to the stage's record, the unused ones to their mix
+       less what was used, and the cells beyond reach are reported by
+       master; a copy with a used input put back on its tie fails.
+     - ``make base-eco-check-spares`` and
+       ``tests/cases/spare_used_input_tied`` in ``make signoff``
+   * - R17
+     - The base has no metal fill, and a stage that copied release 1.1's
+       fill steps would remove and place filler cells, which are base
+       layers.
+     - low
+     - The stage touches no fill and adds no cell.
+     - ``base_layers`` in ``frozen``; ``cells_added`` and ``cells_removed``
+       goals at 0
+   * - R18
+     - Every spare input sits on a tie-low cell, so a gate used with a free
+       AND-type input would have its output fixed.
+     - low
+     - The mapper uses every input of each spare it takes; a free input
+       would go to the cluster's tie-high cell.
+     - the proof that ends ``make base-eco``; the spare check's record of
+       every used pin
+   * - R19
+     - The late net needs "fault and not quiet" in its true polarity, which
+       one inverting spare cannot give, and an AO22 costs 52 ps against the
+       34 ps reserve.
+     - low
+     - The late path takes an inverter and an AOI21 on the valid net; its
+       cost is judged against the path's own slack: +16.0 ps at 909 ps.
+     - run 020; ``slack`` in both configurations of the changed base
+   * - R20
+     - A spare network found on random patterns can drop a counter's
+       crossing terms, which no random pattern reaches (seen in run 020:
+       ``equiv`` and the counters run failed).
+     - high
+     - The mapper only gates the replaced net by a late input of its driver,
+       and the stage's proof stops on any difference.
+     - run 020; ``equiv``, ``rtl`` and ``gatesim`` in sign-off

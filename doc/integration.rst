@@ -372,6 +372,86 @@ spare distance, the Nancy-DAM plan, ECO reserve), which the 1.1 GHz part has
 (+42.9 ps on those paths in run 017) but with little to spare, so such a change
 must be timed for both parts and may be limited to the 1.0 GHz part.
 
+The quiet-window change of the base
+-----------------------------------
+
+The next stepping's base takes its first metal-only change: window entry bit
+55 becomes "quiet window" (the interface, window entry). Only parts made from
+the changed base have the bit. Parts of releases 1.0 to 1.4, and the base of
+release 1.4 without the change, keep bit 55 reserved and raise every bounds
+fault.
+
+The change alters these masks of the base, read from the two GDS files
+(``make base-eco-masks``, run 020). Every other mask, from V4 up and every
+base layer, is the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - Shapes gone
+     - Shapes new
+   * - M1
+     - 21
+     - 54
+   * - V1
+     - 21
+     - 44
+   * - M2
+     - 50
+     - 226
+   * - V2
+     - 11
+     - 97
+   * - M3
+     - 25
+     - 573
+   * - V3
+     - 5
+     - 278
+   * - M4
+     - 7
+     - 430
+
+Ports, pins, outline, supplies, scan chains and the clock tree are the
+base's, so the LEF is the base's and the views in
+``build/views/revb_base2_eco`` (1.0 ns) and
+``build/views/revb_base2_eco_1100mhz`` (909 ps) replace those of the base.
+At 909 ps the worst setup slack at SS is +16.0 ps, on the changed valid path
+from the counter macros to the event queue; hold at FF is +4.8 ps, as in the
+base. Power and IR drop are the base's to within 0.1 mW (run 020).
+
+Spare inventory after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Used
+     - Left
+     - Logic cells beyond 27 um
+   * - AO22x1
+     - 2 (clusters 1, 8)
+     - 30
+     - 0
+   * - AOI21x1
+     - 2 (clusters 9, 17)
+     - 30
+     - 323 (up to 31.0 um)
+   * - NAND2x1
+     - 2 (cluster 28)
+     - 62
+     - 0
+   * - INVx2
+     - 4 (clusters 9, 17)
+     - 60
+     - 271 (up to 30.9 um)
+   * - every other master
+     - 0
+     - as in the base
+     - 0
+
 What was not checked
 --------------------
 

@@ -1090,3 +1090,100 @@ and ``make views`` writes its views for each period into
 ``build/views/revb_base2`` (1.0 ns) and ``build/views/revb_base2_1100mhz``
 (909 ps). The views hold the spare cells in the netlists, as do the netlists
 that the sign-off, the equivalence proof and LVS read.
+
+Quiet-window change on the base
+-------------------------------
+
+The first late change of the next stepping gives window entry bit 55 its
+meaning ("quiet window", the interface's submessage outcome table, row 3) on
+the base's spare cells. Every cell, filler and tap stays where the base has
+it; only metal and via masks change. The RTL, model and bench changes are the
+patches in ``eco/quiet_window/``, applied after ``eco/count_every_submessage/``.
+
+RTL form
+~~~~~~~~
+
+The window check keeps the quiet bit as a net and flags a bounds fault on a
+quiet window (``chk_quiet``). The event queue still builds the lane's event
+word as before and clears only its valid bit, so the word of a quiet fault is
+loaded and never pushed. This keeps the change away from the event word's
+multiplexers, where synthesis had spread the fault decision over 62 register
+inputs per lane. The netlist difference is then each lane's ``check_valid``
+net, read by its ``p_valid`` and ``s_valid`` registers.
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_spares.py`` finds the nets to replace on the base's routed
+netlist by simulation, as the ECO of release 1.1 does. The change only
+clears each net, so its new value is built as::
+
+    new = net & !(fault & quiet & hit)
+
+with one AOI21 whose inputs are the net through a spare inverter, the fault
+term that drives the net's AO gate, and an early term. The early term is the
+lane's bit 55, selected by its window index bit 0 in an AO22, combined with
+the lane's hit in a NAND2 and an inverter. The AO22 and NAND2 see only
+registered and macro signals, so they settle long before the bounds compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Late gate
+     - Early logic
+     - Clusters
+   * - 0
+     - ``spare_17_06`` AOI21, ``spare_17_15`` INVx2
+     - ``spare_01_05`` AO22, ``spare_28_09`` NAND2, ``spare_17_14`` INVx2
+     - 17, 1, 28
+   * - 1
+     - ``spare_09_06`` AOI21, ``spare_09_15`` INVx2
+     - ``spare_08_05`` AO22, ``spare_28_08`` NAND2, ``spare_09_14`` INVx2
+     - 9, 8, 28
+
+Each spare comes from a cluster within the spare distance of its connections
+where one exists, and among those from the cluster whose loss of that master
+leaves the fewest logic cells out of reach. The early gates sit up to 48 um
+from the macros' read-data logic, which their slack allows.
+
+Two rules keep the mapping sound. Random patterns never reach a counter
+crossing (an equality of 32-bit values), so a network that drops the
+crossing terms looks right on them. The mapper therefore gates the replaced
+net and never rebuilds it or cuts into one input of its driver. The stage
+then ends with an equivalence proof of the routed netlist against the
+patched sources and stops on a difference or an undecided proof.
+
+Layers
+~~~~~~
+
+The router reroutes every net whose pins change, and moves neighbours, so
+the stage routes in a scratch DEF of its own. Each net that lost a pin is cut
+back to its remaining pins, every wire that stays becomes a blockage, and only
+the new nets and one branch from each new pin to its net's driver are routed,
+on M2 to M4 with M1 beside the pins. The routes are spliced into the base, and
+wires above M4 are kept even where a net no longer needs them. In run 020 the
+change alters M1 to M4 and V1 to V3 on 31 nets; V4 to M9 are unchanged, and
+the sign-off's frozen check holds them.
+
+Timing against the reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The late input is the lane's ``check_valid`` net itself, which also carries
+the counter's crossing, so the spare inverter and AOI21 add to the path from
+the counter macros to ``s_valid``. That path becomes the worst at 909 ps,
+with +16.0 ps of setup at SS against the base's worst of +44.1 ps (run 017).
+On the flow's extraction the inverter and the AOI21 take 21.2 ps and 30.0 ps,
+and the valid net's AO331 slows to 89.9 ps on its longer wire, so the change
+costs more than the 34 ps reserve of one gate and is paid from this path's
+own slack. The figures at 1.0 ns are in run 020.
+
+Spares left
+~~~~~~~~~~~
+
+The change uses 10 of the 672 spares. After it, 323 logic cells lie beyond
+27 um of every remaining AOI21x1 and 271 beyond every remaining INVx2 (cluster
+17 gave up its last INVx2 and its AOI21); every other master still reaches
+every logic cell. A next change that needs an AOI21 or an inverter near those
+cells, the farthest of them in the payload pipeline's last stage, must count on
+31 um.

@@ -179,3 +179,10 @@ test-base-eco-masks: $(BASE)/final.gds $(REVB)/final.gds
 	  echo "mask comparison: FAIL, it passed two layouts with different cells"; exit 1; fi
 	@grep "placed differently" build/tests/masks_moved/run.log
 	@echo "mask comparison rejects moved cells: passed"
+
+# Picture of the changed base, spares highlighted
+build/pictures/revb_base2_eco_final.png: $(BASE_ECO)/final.def $(BASE_FULL)/floorplan.txt scripts/picture.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	DEF=$< FLOORPLAN=$(BASE_FULL)/floorplan.txt PICTURE=$@ $(PICTURE) scripts/picture.tcl \
+	  > $(@D)/picture_revb_base2_eco.log 2>&1 || (tail -5 $(@D)/picture_revb_base2_eco.log; exit 1)
+	@echo "picture: $@"

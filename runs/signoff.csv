@@ -89,6 +89,36 @@ nancy_dam_revb_base2_1100mhz,setup_slack_ns,0.044052
 nancy_dam_revb_base2_1100mhz,synth_cells,33413
 nancy_dam_revb_base2_1100mhz,timed_endpoints,45169
 nancy_dam_revb_base2_1100mhz,wire_length_um,445926
+nancy_dam_revb_base2_eco,bench_latency_max_cycles,8
+nancy_dam_revb_base2_eco,bench_submessages_per_kcycle,2000
+nancy_dam_revb_base2_eco,cell_area_um2,6631.64
+nancy_dam_revb_base2_eco,core_area_um2,19610.2
+nancy_dam_revb_base2_eco,die_area_um2,20909.5
+nancy_dam_revb_base2_eco,excepted_endpoints,676
+nancy_dam_revb_base2_eco,exceptions,16
+nancy_dam_revb_base2_eco,hold_slack_ns,0.004766
+nancy_dam_revb_base2_eco,max_delays_ns,1.8
+nancy_dam_revb_base2_eco,period_ns,1
+nancy_dam_revb_base2_eco,power_mw,89.782
+nancy_dam_revb_base2_eco,setup_slack_ns,0.10703
+nancy_dam_revb_base2_eco,synth_cells,33516
+nancy_dam_revb_base2_eco,timed_endpoints,45169
+nancy_dam_revb_base2_eco,wire_length_um,446465
+nancy_dam_revb_base2_eco_1100mhz,bench_latency_max_cycles,8
+nancy_dam_revb_base2_eco_1100mhz,bench_submessages_per_kcycle,2000
+nancy_dam_revb_base2_eco_1100mhz,cell_area_um2,6631.64
+nancy_dam_revb_base2_eco_1100mhz,core_area_um2,19610.2
+nancy_dam_revb_base2_eco_1100mhz,die_area_um2,20909.5
+nancy_dam_revb_base2_eco_1100mhz,excepted_endpoints,676
+nancy_dam_revb_base2_eco_1100mhz,exceptions,16
+nancy_dam_revb_base2_eco_1100mhz,hold_slack_ns,0.004766
+nancy_dam_revb_base2_eco_1100mhz,max_delays_ns,1.709
+nancy_dam_revb_base2_eco_1100mhz,period_ns,0.909
+nancy_dam_revb_base2_eco_1100mhz,power_mw,98.5785
+nancy_dam_revb_base2_eco_1100mhz,setup_slack_ns,0.01603
+nancy_dam_revb_base2_eco_1100mhz,synth_cells,33516
+nancy_dam_revb_base2_eco_1100mhz,timed_endpoints,45169
+nancy_dam_revb_base2_eco_1100mhz,wire_length_um,446465
 nancy_dam_revb_eco,bench_latency_max_cycles,8
 nancy_dam_revb_eco,bench_submessages_per_kcycle,2000
 nancy_dam_revb_eco,cell_area_um2,6730.75
