@@ -414,7 +414,8 @@ base layer, is the base's.
      - 430
 
 Ports, pins, outline, supplies, scan chains and the clock tree are the
-base's, so the LEF is the base's and the views in
+base's. The LEF holds the base's pins and obstructions, pin for pin (only the
+supply pins stand first in the file instead of last), and the views in
 ``build/views/revb_base2_eco`` (1.0 ns) and
 ``build/views/revb_base2_eco_1100mhz`` (909 ps) replace those of the base.
 At 909 ps the worst setup slack at SS is +16.0 ps, on the changed valid path
