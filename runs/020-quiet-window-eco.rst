@@ -165,6 +165,14 @@ reason::
     distance report: 323 logic cells lie beyond 27.0 um of every remaining AOI21x1_ASAP7_75t_L
     distance report: 271 logic cells lie beyond 27.0 um of every remaining INVx2_ASAP7_75t_L
 
+Releases 1.0 to 1.4
+-------------------
+
+``make -j 3 check-releases`` on the same build, after the patched-copy rule
+of ``flow/eco.mk`` became a shared definition, rebuilt every released DEF and
+found each equal to ``runs/release-defs.sha256`` (``build/revb_base2/final.def:
+OK`` and the five others).
+
 Not done in this run
 --------------------
 
