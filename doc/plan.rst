@@ -1174,9 +1174,10 @@ the counter's crossing, so the spare inverter and AOI21 add to the path from
 the counter macros to ``s_valid``. That path becomes the worst at 909 ps,
 with +16.0 ps of setup at SS against the base's worst of +44.1 ps (run 017).
 On the flow's extraction the inverter and the AOI21 take 21.2 ps and 30.0 ps,
-and the valid net's AO331 slows to 89.9 ps on its longer wire, so the change
-costs more than the 34 ps reserve of one gate and is paid from this path's
-own slack. The figures at 1.0 ns are in run 020.
+and the valid net's AO331 slows to 89.9 ps on its longer wire. The paths
+through the moved pins lose 71.9 ps at both periods (``make base-eco-paths``),
+about twice the 34 ps reserve of one gate, and the path's own slack pays for
+it. Run 020 gives the figures.
 
 Spares left
 ~~~~~~~~~~~

@@ -186,3 +186,19 @@ build/pictures/revb_base2_eco_final.png: $(BASE_ECO)/final.def $(BASE_FULL)/floo
 	DEF=$< FLOORPLAN=$(BASE_FULL)/floorplan.txt PICTURE=$@ $(PICTURE) scripts/picture.tcl \
 	  > $(@D)/picture_revb_base2_eco.log 2>&1 || (tail -5 $(@D)/picture_revb_base2_eco.log; exit 1)
 	@echo "picture: $@"
+
+# Paths through the load pins that the change moves, in the base and in the
+# changed base, at both periods, on the flow's extraction
+.PHONY: base-eco-paths
+
+define base_eco_paths
+$(BASE_ECO)/paths/$(1)_$(2).txt: $(3)/final.def $(BASE_ECO)/patch.txt scripts/eco_paths.tcl
+	@mkdir -p $$(@D)
+	$$(call layout,scripts/eco_paths.tcl,$(BASE_ECO)/paths,$(QUIET_NETLIST),$(BASE_ECO)/paths/$(1)_$(2).log,CORE_PERIOD_PS=$(2) GRADE_SETTINGS=$(BASE_SETTINGS) LAYOUT_DIR=$(3) ECO_PATCH=$(BASE_ECO)/patch.txt REPORT=$$@)
+	@grep "worst slack\|paths through" $(BASE_ECO)/paths/$(1)_$(2).log
+endef
+
+$(foreach period,909 1000,$(eval $(call base_eco_paths,base,$(period),$(BASE))))
+$(foreach period,909 1000,$(eval $(call base_eco_paths,changed,$(period),$(BASE_ECO))))
+
+base-eco-paths: $(foreach side,base changed,$(foreach period,909 1000,$(BASE_ECO)/paths/$(side)_$(period).txt))

@@ -147,12 +147,36 @@ and ``cells_moved`` are 0 and ``nets_rerouted`` is 31::
      - 0, 0, passed
      - 0, 0, passed
 
+``make base-eco-paths`` times the paths through the four load pins that the
+change moves, in the base and in the changed base, on the flow's extraction
+(which reads about 15 ps worse than the sign-off's here):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period
+     - Base
+     - Changed base
+     - Cost
+     - ECO reserve
+   * - 909 ps
+     - +72.9 ps (counter bank 1 to ``s_valid[1]``)
+     - +1.0 ps (counter bank 1 to ``s_valid[0]``)
+     - 71.9 ps
+     - 34 ps
+   * - 1000 ps
+     - +163.9 ps
+     - +91.9 ps
+     - 71.9 ps
+     - 34 ps
+
 The changed path runs from the counter macros through the crossing compare
 into lane 0's ``check_valid`` AO331 (89.9 ps with the longer net to the spare
 inverter), ``spare_17_15`` (21.2 ps) and ``spare_17_06`` (30.0 ps) on the
 flow's extraction. Both spares sit about 24 um from their connections. The
-change costs more than the ECO reserve of 34 ps on this path because the
-late input is the valid net itself, which needs an inverter and an AOI21.
+change costs about twice the ECO reserve of 34 ps on this path: the late input
+is the valid net itself, which passes an inverter and an AOI21, and its wire
+runs to the cluster and back.
 
 Spares after the change
 -----------------------
