@@ -219,8 +219,10 @@ it. Figures come from the runs named in runs/.
        configurations add to the load.
      - medium
      - ``make signoff`` runs the configurations one at a time, so no two
-       mutant checks overlap.
-     - the release run of release 1.4
+       mutant checks overlap, and the patched sources' configurations have
+       ``patience = 6``.
+     - run 021, release 1.5's run: mutants 12 and 27 proved equivalent in
+       all nine configurations (mutant 29 stays undecided)
    * - N3
      - A late function (window entry bit 55) has to reach the next stepping
        on the frozen base, where no cell may be added, moved or resized and
