@@ -219,8 +219,7 @@ it. Figures come from the runs named in runs/.
        configurations add to the load.
      - medium
      - ``make signoff`` runs the configurations one at a time, so no two
-       mutant checks overlap, and the patched sources' configurations have
-       ``patience = 6``.
+       mutant checks overlap.
      - run 021, release 1.5's run: mutants 12 and 27 proved equivalent in
        all nine configurations (mutant 29 stays undecided)
    * - N3

@@ -113,21 +113,40 @@ changed base's frozen check found 0 changes in each of its six items.
 Mutants
 -------
 
-With ``patience = 6`` on the configurations of the patched sources and the
-configurations run one at a time, mutants 12 and 27 were proved equivalent
-in all nine, where release 1.4's run left them undecided in three. Mutant 10
-(``car_ready`` stuck at 0 in the input's accept term) stalled the bench in
-five configurations; the check counts a hung bench as caught.
+With the configurations run one at a time, mutants 12 and 27 were proved
+equivalent in all nine, where release 1.4's run left them undecided in
+three. Mutant 10 (``car_ready`` stuck at 0 in the input's accept term)
+stalled the bench in five configurations; the check counts a hung bench as
+caught.
+
+Run 019 expected ``patience = 6`` to give these proofs 30 CPU seconds. The
+proofs' command lines show otherwise: every configuration, at ``patience =
+3`` or 6, runs the bounded proof under a CPU limit of 20 s and the unbounded
+one under 15 s. A probe of revision A's mutants alone at ``patience = 12``
+(an uncommitted copy of its configuration, 110 s at 8 jobs) showed the
+same limits and the same verdicts. So patience did not decide mutants 12
+and 27 here; they finished within the same limits (mutant 12's bounded
+proof in 0.01 to 2.4 s, mutant 27's unbounded one in 2.1 to 6.3 s).
 
 Mutant 29 (``!armed_q`` dropped from the bridge's refuse term) survived in
-all nine, as in every run since run 007. Its two proofs stop at their limits
-and decide nothing: the bounded one at its conflict limit of 500, and the
-unbounded one (``pdr``) at its CPU limit (15 s at ``patience = 3``, 30 s at
-6) in its sixth frame. Its equivalence rests on the argument of run 007, not
-on a proof, so this run does not show every mutant decided.
+all nine, as in every run since run 007. Its bounded proof stops at its
+conflict limit of 500 in every configuration. The unbounded analysis (its
+miter is named ``spread``) is cut off at its CPU limit in seven
+configurations, and in the two configurations of the changed base its miter
+output is reached in frame 25::
+
+    Output 0 of miter "spread" was asserted in frame 25.  Time =     6.73 sec
+
+The check keeps no trace of that report, so it was not read against the
+argument of run 007, which rests on the order of the request, acknowledge
+and busy handshakes across the two clocks and was backed by simulation at
+``hclk`` periods of 2.5 to 4.7 ns. Until a trace is read or a proof found,
+mutant 29 stays an open survivor whose equivalence at the ports rests on
+that argument alone, so this run does not show every mutant decided.
 
 Not checked
 -----------
 
-- Mutant 29 by proof (above).
+- Mutant 29 by proof, and the trace of the change reported on the changed
+  base (above).
 - The GDS files byte for byte; the DEF and netlist comparisons stand in.
