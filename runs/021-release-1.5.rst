@@ -38,8 +38,9 @@ The own checks include ``check-releases``: the final DEFs of releases 1.0,
 1.1, 1.2 and 1.4 equal the digests in ``runs/release-defs.sha256`` (release
 1.3 changed no layout). The changed base's final DEF and netlist equal those
 of run 020 on the work tree's build (``12b753f2...`` for the DEF), so its
-digest now joins that file. Its GDS differs from the work tree's in bytes
-only, because the stream carries the date of writing.
+digest now joins that file. Its GDS differs from the work tree's in 1,170
+bytes; read record by record, the two streams are equal once the dates of
+the library and structure headers are left out.
 
 .. list-table::
    :header-rows: 1
@@ -149,4 +150,4 @@ Not checked
 
 - Mutant 29 by proof, and the trace of the change reported on the changed
   base (above).
-- The GDS files byte for byte; the DEF and netlist comparisons stand in.
+- The GDS comparison is a scratch reading outside the project's checks.
