@@ -141,13 +141,29 @@ output is reached in frame 25::
 The check keeps no trace of that report, so it was not read against the
 argument of run 007, which rests on the order of the request, acknowledge
 and busy handshakes across the two clocks and was backed by simulation at
-``hclk`` periods of 2.5 to 4.7 ns. Until a trace is read or a proof found,
-mutant 29 stays an open survivor whose equivalence at the ports rests on
-that argument alone, so this run does not show every mutant decided.
+``hclk`` periods of 2.5 to 4.7 ns.
+
+The Murphi messages model gives that argument a model check at its own
+abstraction. The mutant and the RTL differ only in the answer register
+from a take until the next answer. The model leaves its answer undefined
+from each release and each core reset until the next answer, and the
+checker stops on any read of an undefined value. ``make model`` passed on
+this machine (messages: 4,747,311 states in 118 s, counter pipeline: 484,966
+states in 72 s), so the fabric side never reads the answer in that
+interval. A scratch copy of the model that reads the answer at the take
+failed at once::
+
+    messages_read_at_take.m:534.8-19: read of undefined value in answer_error within rule "req crosses"
+
+The model covers two transfers and one reset of each domain, and it moves
+each synchronizer's level in one step, so it is no proof on the RTL.
+Mutant 29 therefore stays an open survivor, and this run does not show
+every mutant decided.
 
 Not checked
 -----------
 
-- Mutant 29 by proof, and the trace of the change reported on the changed
-  base (above).
+- Mutant 29 by a proof on the RTL, and the trace of the change reported on
+  the changed base (above); the model check stands at the model's
+  abstraction only.
 - The GDS comparison is a scratch reading outside the project's checks.
