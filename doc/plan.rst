@@ -1082,6 +1082,68 @@ ready handling, the event queue's room, the counter update's registers that
 wait on ``wr_ready``) is taken only by the 1.0 GHz part, where the same paths
 have 91 ps more, unless it uses a nearer cluster.
 
+The quiet-window change was the first to draw on the reserve, and it needed
+two spare gates on its late path, not one. Lane 0's ``check_valid`` net
+passes ``spare_17_15`` (INVx2) and ``spare_17_06`` (AOI21) on its way to
+``s_valid``, and lane 1 takes the same pair from cluster 9. On the flow's
+extraction the paths through the moved pins lose 71.9 ps at both periods,
+against the 34 ps of one gate, and the changed path keeps +1.0 ps at 909 ps
+(run 020). The sign-off's extraction reads about 15 ps better on that path,
+and its worst setup at 909 ps is +16.0 ps (runs 020 and 021).
+
+The grid keeps every logic cell within 27.0 um of each spare type (run 017).
+After the change, 323 logic cells lie beyond that distance of every remaining
+AOI21x1 and 271 of every remaining INVx2, and no cell is beyond it for the
+other masters (run 020, ``make base-eco-check-spares``). These are the cells
+whose only INVx2 or AOI21 within reach stood in clusters 9 and 17, which gave
+up both their INVx2 cells and their AOI21 (the stage's ``spares_used.txt`` in
+run 020). The enlargement in ``runs/revb_base2_eco_final.png`` shows both
+clusters. If your change needs one of those masters near them, it comes from a
+farther cluster, and you must time the longer wire against the reserve.
+
+The reserve of one gate stays 34 ps (run 017), and one gate still fits on
+every pair of units at 909 ps except on the changed path. A change with a
+second gate on its late path, which cost the quiet window 71.9 ps, does not
+fit at 909 ps on the paths below, and does at 1.0 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch to capture, flow's extraction
+     - 909 ps
+     - 1.0 ns
+     - Run
+   * - ``wr_ready`` to the counter update
+     - +42.9 ps
+     - +133.9 ps
+     - 017
+   * - ``wr_ready`` to the event queue
+     - +47.2 ps
+     - +138.2 ps
+     - 017
+   * - ``car_valid`` to the carrier input
+     - +59.4 ps
+     - +150.4 ps
+     - 017
+   * - counter update to event queue
+     - +62.8 ps
+     - +153.8 ps
+     - 017
+   * - ``wr_ready`` to the write output
+     - +71.1 ps
+     - +162.1 ps
+     - 017
+   * - paths through the moved pins (counter bank 1 to ``s_valid[0]`` at
+       909 ps)
+     - +1.0 ps
+     - +91.9 ps
+     - 020
+
+The first five rows are the base's, and their 1.0 ns figures are the 909 ps
+ones plus the 91 ps between the periods. Run 020 timed only the paths through the
+moved pins again, so the other pairs were not timed pair by pair on the
+changed base.
+
 Build
 ~~~~~
 
@@ -1183,8 +1245,8 @@ Spares left
 ~~~~~~~~~~~
 
 The change uses 10 of the 672 spares. After it, 323 logic cells lie beyond
-27 um of every remaining AOI21x1 and 271 beyond every remaining INVx2 (cluster
-17 gave up its last INVx2 and its AOI21); every other master still reaches
-every logic cell. A next change that needs an AOI21 or an inverter near those
-cells, the farthest of them in the payload pipeline's last stage, must count on
-31 um.
+27 um of every remaining AOI21x1 and 271 beyond every remaining INVx2
+(clusters 9 and 17 gave up their INVx2 cells and their AOI21); every other
+master still reaches every logic cell. A next change that needs an AOI21 or an
+inverter near those cells, the farthest of them in the payload pipeline's last
+stage, must count on 31 um.

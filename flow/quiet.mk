@@ -180,11 +180,14 @@ test-base-eco-masks: $(BASE)/final.gds $(REVB)/final.gds
 	@grep "placed differently" build/tests/masks_moved/run.log
 	@echo "mask comparison rejects moved cells: passed"
 
-# Picture of the changed base, spares highlighted
-build/pictures/revb_base2_eco_final.png: $(BASE_ECO)/final.def $(BASE_FULL)/floorplan.txt scripts/picture.tcl flow/settings.tcl
+# Picture of the changed base, with the used spares and their nets marked
+# and enlarged below the whole layout
+build/pictures/revb_base2_eco_final.png: $(BASE_ECO)/final.def $(BASE_ECO)/spares_used.txt $(BASE_FULL)/floorplan.txt \
+  scripts/picture.tcl flow/settings.tcl
 	@mkdir -p $(@D)
-	DEF=$< FLOORPLAN=$(BASE_FULL)/floorplan.txt PICTURE=$@ $(PICTURE) scripts/picture.tcl \
-	  > $(@D)/picture_revb_base2_eco.log 2>&1 || (tail -5 $(@D)/picture_revb_base2_eco.log; exit 1)
+	DEF=$< FLOORPLAN=$(BASE_FULL)/floorplan.txt SPARES_USED=$(BASE_ECO)/spares_used.txt PICTURE=$@ \
+	  $(PICTURE) scripts/picture.tcl > $(@D)/picture_revb_base2_eco.log 2>&1 \
+	  || (tail -5 $(@D)/picture_revb_base2_eco.log; exit 1)
 	@echo "picture: $@"
 
 # Paths through the load pins that the change moves, in the base and in the

@@ -111,20 +111,52 @@ if {$small} {
   set strip_text "strip of revision A: $strip_size, dropped"
 }
 if {$strip_cells > 0} { append strip_text ", $strip_cells logic cells inside" }
-gui::add_label [expr {$core_lx + 3.0}] [expr {($strip_ly + $strip_uy) / 2.0}] $strip_text "left center" \
-  white $font_size
+if {$floorplan(strip_rows) > 0} {
+  gui::add_label [expr {$core_lx + 3.0}] [expr {($strip_ly + $strip_uy) / 2.0}] $strip_text "left center" \
+    white $font_size
+}
 puts "strip from y [format %.2f $strip_ly] to [format %.2f $strip_uy] um"
+
+# Read the spares that a change used, where it is given
+# A spare, master or net that the layout lacks stops the picture, because the
+# record then belongs to another layout.
+set used_masters {}
+set used_nets {}
+if {[info exists ::env(SPARES_USED)]} {
+  set record [open $::env(SPARES_USED)]
+  foreach line [split [read $record] "\n"] {
+    lassign $line kind name field net
+    if {$kind eq "spare"} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "$::env(SPARES_USED): spare $name is not in $::env(DEF)" }
+      if {[[$inst getMaster] getName] ne $field} {
+        error "$::env(SPARES_USED): spare $name is [[$inst getMaster] getName] in $::env(DEF), recorded $field"
+      }
+      dict set used_masters $name $field
+    } elseif {$kind eq "pin"} {
+      if {![dict exists $used_masters $name]} { error "$::env(SPARES_USED): pin of $name before its spare line" }
+      if {[$block findNet $net] eq "NULL"} { error "$::env(SPARES_USED): net $net is not in $::env(DEF)" }
+      if {$net ni $used_nets} { lappend used_nets $net }
+    }
+  }
+  close $record
+  puts "used spares: [dict size $used_masters], nets on their pins: [llength $used_nets]"
+}
 
 # Highlight the spare cells, where a layout has them
 set spare_cells 0
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
-  gui::highlight_inst [$inst getName] 5
+  gui::highlight_inst [$inst getName] [expr {[dict exists $used_masters [$inst getName]] ? 4 : 5}]
   incr spare_cells
 }
+foreach net $used_nets { gui::highlight_net $net 2 }
 if {$spare_cells > 0} {
-  gui::add_label [expr {$core_lx + 3.0}] [expr {$strip_ly + 2.5}] "spare cells: $spare_cells, highlighted" \
-    "left center" white $font_size
+  set spare_text "spare cells: $spare_cells, highlighted"
+  if {[dict size $used_masters] > 0} {
+    append spare_text ", [dict size $used_masters] used by the change in red, the nets on their pins in cyan"
+  }
+  gui::add_label [expr {$core_lx + 3.0}] [expr {$strip_ly + 2.5}] $spare_text "left center" white $font_size
 }
 puts "spare cells: $spare_cells"
 
@@ -251,14 +283,118 @@ foreach edge {west east north south} {
 }
 
 # Name the picture
+set part "revision $revision"
+if {[info exists ::env(PART_NAME)]} { set part $::env(PART_NAME) }
+set title "Nancy-DAM $part ([file join [file tail [file dirname $::env(DEF)]] [file tail $::env(DEF)]]), supply mesh, signal wires and fill hidden"
+if {[dict size $used_masters] > 0} {
+  append title ", spares used by the change in red and their nets in cyan, enlarged below"
+}
 if {!$small} {
-  gui::add_label [expr {-$margin_x + 2.0}] [expr {$top + $margin_top - 1.0}] \
-    "Nancy-DAM revision $revision ([file join [file tail [file dirname $::env(DEF)]] [file tail $::env(DEF)]]), supply mesh, signal wires and fill hidden" \
-    "top left" white [expr {$font_size + 6}]
+  gui::add_label [expr {-$margin_x + 2.0}] [expr {$top + $margin_top - 1.0}] $title "top left" white \
+    [expr {$font_size + 6}]
+}
+
+# Frame the change, where spares are used
+# The enlargement has the picture's width, so that the two stack.
+if {[dict size $used_masters] > 0} {
+  set change_lx 1e9
+  set change_ly 1e9
+  set change_ux -1e9
+  set change_uy -1e9
+  set boxes [lmap name [dict keys $used_masters] {[$block findInst $name] getBBox}]
+  foreach net $used_nets {
+    foreach iterm [[$block findNet $net] getITerms] { lappend boxes [[$iterm getInst] getBBox] }
+  }
+  foreach box $boxes {
+    set change_lx [expr {min($change_lx, [microns [$box xMin]])}]
+    set change_ly [expr {min($change_ly, [microns [$box yMin]])}]
+    set change_ux [expr {max($change_ux, [microns [$box xMax]])}]
+    set change_uy [expr {max($change_uy, [microns [$box yMax]])}]
+  }
+  set change_margin 4.0
+  set zoom_area [list [expr {$change_lx - $change_margin}] [expr {$change_ly - $change_margin}] \
+    [expr {$change_ux + $change_margin}] [expr {$change_uy + 2.0 * $change_margin}]]
+  lassign $zoom_area zoom_lx zoom_ly zoom_ux zoom_uy
+  set picture_width [expr {round(([lindex $area 2] - [lindex $area 0]) / $resolution)}]
+  set zoom_resolution [expr {($zoom_ux - $zoom_lx) / $picture_width}]
+  puts [format "change from x %.2f to %.2f um, y %.2f to %.2f um" $zoom_lx $zoom_ux $zoom_ly $zoom_uy]
+
+  # Outline it in the whole picture
+  set frame_width 0.4
+  set frame_edges 0
+  foreach edge [list [list $zoom_lx $zoom_ly $zoom_ux [expr {$zoom_ly + $frame_width}]] \
+    [list $zoom_lx [expr {$zoom_uy - $frame_width}] $zoom_ux $zoom_uy] \
+    [list $zoom_lx $zoom_ly [expr {$zoom_lx + $frame_width}] $zoom_uy] \
+    [list [expr {$zoom_ux - $frame_width}] $zoom_ly $zoom_ux $zoom_uy]] {
+    set region [odb::dbRegion_create $block picture_change_[incr frame_edges]]
+    odb::dbBox_create $region {*}[lmap value $edge {expr {int(round($value * $dbu))}}]
+  }
+  set frame_label [gui::add_label $zoom_lx [expr {$zoom_uy + 0.5}] "spares used by the change, enlarged below" \
+    "bottom left" white $font_size]
 }
 
 # Draw the picture
-if {$small} {
+if {[dict size $used_masters] > 0} {
+  set whole [file rootname $::env(PICTURE)]_whole.png
+  save_image -area $area -resolution $resolution $whole
+
+  # Mark each used spare in the enlargement
+  # A spare is under a micron wide, so it is drawn as a red region a little
+  # larger than the cell. The picture's other regions go first, so that red
+  # marks only the spares.
+  foreach region [$block getRegions] {
+    if {[string match picture_* [$region getName]]} { odb::dbRegion_destroy $region }
+  }
+  gui::delete_label $frame_label
+  gui::set_display_controls "Misc/Regions" color "#ff3030ff"
+  set mark [expr {int(0.15 * $dbu)}]
+  dict for {name master} $used_masters {
+    set box [[$block findInst $name] getBBox]
+    set region [odb::dbRegion_create $block picture_used_$name]
+    odb::dbBox_create $region [expr {[$box xMin] - $mark}] [expr {[$box yMin] - $mark}] [expr {[$box xMax] + $mark}] \
+      [expr {[$box yMax] + $mark}]
+  }
+
+  # Label each cluster's used spares
+  set zoom_font [expr {$font_size * 3 / 2}]
+  set clusters {}
+  foreach name [dict keys $used_masters] {
+    regexp {^spare_(\d+)_} $name - cluster
+    dict lappend clusters $cluster $name
+  }
+  dict for {cluster spares} $clusters {
+    set lx 1e9
+    set ux -1e9
+    set uy -1e9
+    foreach name $spares {
+      set box [[$block findInst $name] getBBox]
+      set lx [expr {min($lx, [microns [$box xMin]])}]
+      set ux [expr {max($ux, [microns [$box xMax]])}]
+      set uy [expr {max($uy, [microns [$box yMax]])}]
+    }
+    set right [expr {$lx + $ux > $zoom_lx + $zoom_ux}]
+    set x [expr {$right ? $ux : $lx}]
+    set y [expr {$uy + 0.6}]
+    foreach name [lsort -decreasing $spares] {
+      set cell [regsub {_ASAP7_75t_.$} [dict get $used_masters $name] {}]
+      gui::add_label $x $y "$name $cell" [expr {$right ? "bottom right" : "bottom left"}] white $zoom_font
+      set y [expr {$y + 1.35 * $zoom_font * $zoom_resolution}]
+    }
+    puts "cluster $cluster: [join [lsort $spares] {, }]"
+  }
+  gui::add_label [expr {$zoom_lx + 0.5}] [expr {$zoom_uy - 0.5}] \
+    [format "Change on the spares, x %.1f to %.1f um, y %.1f to %.1f um: %d used spares in red, the %d nets on their pins in cyan, unused spares in dark green, other cells hidden" \
+      $zoom_lx $zoom_ux $zoom_ly $zoom_uy [dict size $used_masters] [llength $used_nets]] "top left" white $zoom_font
+
+  # Draw the enlargement with the highlights only
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  set zoom [file rootname $::env(PICTURE)]_zoom.png
+  save_image -area $zoom_area -resolution $zoom_resolution $zoom
+  set resize [expr {$small ? [list -resize $::env(WIDTH)x] : {}}]
+  exec convert $whole -size ${picture_width}x6 xc:gray50 $zoom -append {*}$resize $::env(PICTURE)
+  file delete $whole $zoom
+} elseif {$small} {
   set drawn [file rootname $::env(PICTURE)]_drawn.png
   save_image -area $area -resolution $resolution $drawn
   exec convert $drawn -resize $::env(WIDTH)x $::env(PICTURE)
