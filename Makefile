@@ -291,6 +291,9 @@ include flow/base2.mk
 # Release 1.5: the quiet-window change on the base's spare cells
 include flow/quiet.mk
 
+# Release 1.6: the derivative with a deeper tag table
+include flow/tag4k.mk
+
 # Hand-off views of both revisions, from the ECO's layouts
 include flow/views.mk
 

@@ -425,6 +425,59 @@ with a two-cycle ERROR response and have no effect.
 The set is tag bits 8:0. When more than one way holds the tag, the lowest way
 wins. Software keeps the tags of a set distinct.
 
+Deeper tag table
+~~~~~~~~~~~~~~~~
+
+The derivative part with the deeper tag table (level ``nancy_dam_tag4k``) has
+4 ways of 1,024 sets, 4,096 tags. Its set is tag bits 9:0, and the tag entry
+keeps the format above. Bit 9 of the tag is both set bit 9 and tag entry bit
+8, so an entry written with bit 8 unlike bit 9 of its own set never hits.
+Everything else on this page holds for the derivative, with its own address
+map.
+
+.. list-table:: Address maps
+   :header-rows: 1
+
+   * - Region
+     - Released parts
+     - Derivative
+   * - Tag table entry at {set, way[1:0], 2'b00}
+     - 0x0000 to 0x1FFF (set is 9 bits)
+     - 0x0000 to 0x3FFF (set is 10 bits)
+   * - Window table entry *i*
+     - 0x2000 + 8i, to 0x27FF
+     - 0x4000 + 8i, to 0x47FF
+   * - Counter entry *i*
+     - 0x2800 + 8i, to 0x2FFF
+     - 0x4800 + 8i, to 0x4FFF
+   * - Control
+     - 0x3000
+     - 0x5000
+   * - Status
+     - 0x3004
+     - 0x5004
+
+Sizes, alignment and ERROR responses follow the same rules in both maps. An
+address that the released parts give to one table can reach another table in
+the derivative: a 32-bit write at 0x2000 there writes tag entry set 512 way 0,
+and a 64-bit access at 0x2000 ends with ERROR, as at any tag address.
+
+.. list-table:: Parts and their tables
+   :header-rows: 1
+
+   * - Part
+     - Tag table
+     - Address map
+   * - Revisions A and B, their ECOs, the speed grade and the next stepping's base
+     - 4 ways x 512 sets
+     - released
+   * - Derivative (``nancy_dam_tag4k``)
+     - 4 ways x 1,024 sets
+     - derivative
+
+The derivative has release 1.5's function, so window entry bits 54 and 55
+act as described below.
+
 .. list-table:: Window entry
    :header-rows: 1
 

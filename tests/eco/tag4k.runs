@@ -1,0 +1,1 @@
+# Bench runs of the derivative's own checks, added to the released runs
