@@ -23,14 +23,25 @@ foreach bterm [$block getBTerms] {
 set south_west_gap [expr {$south_west_count / 18.2 + 2.0 * $macro_halo + 2.0}]
 
 # Find the macros and pair them
+# A group with a stack key stacks the macros whose names differ only in that
+# key into one column, the first name lowest. Each column counts as one
+# macro of a pair.
 set pairs {}
 foreach group $macro_groups {
-  lassign $group tag master channel
+  lassign $group tag master channel stack_key
   set insts [lsort [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq $master ? [$inst getName] : [continue]}
   }]]
-  if {[llength $insts] % 2} { error "odd number of $master macros: [llength $insts]" }
-  foreach {left right} $insts { lappend pairs [list $tag $left $right $channel] }
+  set columns {}
+  if {$stack_key eq ""} {
+    foreach inst $insts { lappend columns [list $inst] }
+  } else {
+    set stacks [dict create]
+    foreach inst $insts { dict lappend stacks [regsub $stack_key $inst {}] $inst }
+    dict for {key stack} $stacks { lappend columns $stack }
+  }
+  if {[llength $columns] % 2} { error "odd number of $master columns: [llength $columns]" }
+  foreach {left right} $columns { lappend pairs [list $tag $left $right $channel] }
 }
 puts "macro pairs: [llength $pairs]"
 
@@ -38,7 +49,7 @@ puts "macro pairs: [llength $pairs]"
 set widths {}
 foreach pair $pairs {
   lassign $pair tag left right channel
-  set width [expr {double([[[$block findInst $left] getMaster] getWidth]) / $dbu}]
+  set width [expr {double([[[$block findInst [lindex $left 0]] getMaster] getWidth]) / $dbu}]
   lappend widths [expr {2.0 * $width + $channel}]
 }
 set row_width [expr {[tcl::mathop::+ {*}$widths] + $pair_gap * ([llength $pairs] - 1)}]
@@ -54,14 +65,27 @@ for {set i 0} {$i < [llength $pairs] - 1} {incr i} {
 }
 
 # Place each pair, MY west of its channel and R0 east of it
+# Stacked macros abut, each one a whole number of rows above the last.
+proc place_column {column x orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set y $::core_ly
+  foreach name $column {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set height [expr {double([[[$block findInst $name] getMaster] getHeight]) / $dbu}]
+    set y [expr {$y + ceil($height / $::row_height - 1e-6) * $::row_height}]
+  }
+}
+
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set x [expr {$core_lx + $south_west_gap}]
 for {set i 0} {$i < [llength $pairs]} {incr i} {
   lassign [lindex $pairs $i] tag left right channel
-  set master [[$block findInst $left] getMaster]
+  set master [[$block findInst [lindex $left 0]] getMaster]
   set width [expr {double([$master getWidth]) / $dbu}]
-  place_macro -macro_name $left -location [list $x $core_ly] -orientation MY
+  place_column $left $x MY
   set right_x [expr {$x + $width + $channel}]
-  place_macro -macro_name $right -location [list $right_x $core_ly] -orientation R0
+  place_column $right $right_x R0
   set x [expr {$right_x + $width}]
   if {$i < [llength $pairs] - 1} {
     set x [expr {$x + ($i == $best_gap ? $centre_gap : $pair_gap)}]
@@ -74,13 +98,17 @@ if {$x + $macro_halo > $core_ux} {
 # Remove rows under the macro row
 # Rows are kept out of the pin channels and the gaps between macros as well,
 # because pieces that narrow get no tap. A piece under 14 um at either end of
-# the row goes for the same reason.
-set macros [lsort -real -index 1 [lmap inst [$block getInsts] {
+# the row goes for the same reason. A stacked column counts as one macro as
+# high as its top.
+set columns [dict create]
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  list $inst [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
-    [expr {double([$box yMax]) / $dbu}]
-}]]
+  set key [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+  set top [expr {double([$box yMax]) / $dbu}]
+  if {![dict exists $columns $key] || [dict get $columns $key] < $top} { dict set columns $key $top }
+}
+set macros [lsort -real -index 1 [lmap {key top} $columns { list column {*}$key $top }]]
 set keep_out {}
 set previous_x $core_lx
 set previous_top [lindex $macros 0 3]
@@ -139,15 +167,18 @@ foreach row [$block getRows] {
 
 # Block the top of the core
 # Revision B drops this strip, so revision A keeps its cells out of it and
-# both revisions hold the same cells in the same rows.
+# both revisions hold the same cells in the same rows. A part without a
+# revision B has no strip.
 set rows_text [open $::env(STAGE_DIR)/floorplan.txt]
 array set floorplan [concat {*}[split [read $rows_text] "\n"]]
 close $rows_text
-set strip_height [expr {$floorplan(strip_rows) * $floorplan(row_height)}]
-set strip_y [expr {$core_uy - $strip_height}]
-odb::dbBlockage_create $block [expr {int(round($core_lx * $dbu))}] [expr {int(round($strip_y * $dbu))}] \
-  [expr {int(round($core_ux * $dbu))}] [expr {int(round($core_uy * $dbu))}]
-puts [format "placement blockage from y %.3f to %.3f um" $strip_y $core_uy]
+if {$floorplan(strip_rows) > 0} {
+  set strip_height [expr {$floorplan(strip_rows) * $floorplan(row_height)}]
+  set strip_y [expr {$core_uy - $strip_height}]
+  odb::dbBlockage_create $block [expr {int(round($core_lx * $dbu))}] [expr {int(round($strip_y * $dbu))}] \
+    [expr {int(round($core_ux * $dbu))}] [expr {int(round($core_uy * $dbu))}]
+  puts [format "placement blockage from y %.3f to %.3f um" $strip_y $core_uy]
+}
 
 # Place taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -65,7 +65,7 @@ set macros [lsort -real -index 0 [lmap inst [$block getInsts] {
 
 # Place every pin of the order
 set placed_count 0
-foreach entry [read_pin_order flow/pin_order.txt] {
+foreach entry [read_pin_order $pin_order_file] {
   lassign $entry edge port layer position
   if {[$block findBTerm $port] eq "NULL"} { error "pin order names $port, which is no port" }
   if {![on_track $layer $position]} { error "$port at $position um is off the $layer tracks" }

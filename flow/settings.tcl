@@ -61,6 +61,7 @@ set south_west_gap_pins {hsel haddr htrans hwrite hsize hready hwdata hrdata
   hreadyout hresp hclk hresetn scan_en test_mode scan_in scan_out}
 set centre_gap 4.0
 set macro_halo 1.08
+set pin_order_file flow/pin_order.txt
 set tap_distance 25
 
 # Power grid

@@ -15,10 +15,10 @@ VIEWS_SOURCE_REVB ?= build/eco/revb
 .PHONY: views views-reva views-revb views-revb_1100mhz views-revb_base2 views-revb_base2_1100mhz check-views \
   check-views-reva check-views-revb check-views-revb_1100mhz check-views-revb_base2 check-views-revb_base2_1100mhz \
   views-revb_base2_eco views-revb_base2_eco_1100mhz check-views-revb_base2_eco check-views-revb_base2_eco_1100mhz \
-  test-check-views test-check-views-cap
+  test-check-views test-check-views-cap views-tag4k check-views-tag4k
 
 views: views-reva views-revb views-revb_1100mhz views-revb_base2 views-revb_base2_1100mhz views-revb_base2_eco \
-  views-revb_base2_eco_1100mhz
+  views-revb_base2_eco_1100mhz views-tag4k
 
 # Views of one revision: $(call revision_views,REVISION,FOLDER,SOURCE[,ENVIRONMENT])
 # The views are made from the routed database in SOURCE. ENVIRONMENT gives a
@@ -73,8 +73,11 @@ $(eval $(call revision_views,revb_base2_1100mhz,$(VIEWS)/revb_base2_1100mhz,$(BA
 $(eval $(call revision_views,revb_base2_eco,$(VIEWS)/revb_base2_eco,$(BASE_ECO),CORE_PERIOD_PS=1000 GRADE_SETTINGS=$(BASE_SETTINGS)))
 $(eval $(call revision_views,revb_base2_eco_1100mhz,$(VIEWS)/revb_base2_eco_1100mhz,$(BASE_ECO),$(BASE_ENVIRONMENT)))
 
+# The derivative with a deeper tag table
+$(eval $(call revision_views,tag4k,$(VIEWS)/tag4k,$(TAG4K),$(TAG4K_ENVIRONMENT)))
+
 check-views: check-views-reva check-views-revb check-views-revb_1100mhz check-views-revb_base2 \
-  check-views-revb_base2_1100mhz check-views-revb_base2_eco check-views-revb_base2_eco_1100mhz
+  check-views-revb_base2_1100mhz check-views-revb_base2_eco check-views-revb_base2_eco_1100mhz check-views-tag4k
 
 # The view check must reject a moved LEF pin, a dropped Liberty pin and an
 # input pin without a capacitance

@@ -82,9 +82,10 @@ set resolution 0.1
 if {[info exists ::env(RESOLUTION)]} { set resolution $::env(RESOLUTION) }
 set font_size 22
 set line_step [expr {1.35 * $font_size * $resolution}]
-set revision [expr {[llength [$block getBlockages]] ? "A" : "B"}]
+set part "revision [expr {[llength [$block getBlockages]] ? "A" : "B"}]"
+if {[info exists ::env(PART_NAME)]} { set part $::env(PART_NAME) }
 gui::add_label [expr {-$margin_x + 1.0}] [expr {$die_uy + $margin_top - 1.0}] \
-  "Nancy-DAM revision $revision ([file tail $::env(DEF)]), routing congestion" "top left" white [expr {$font_size + 6}]
+  "Nancy-DAM $part ([file tail $::env(DEF)]), routing congestion" "top left" white [expr {$font_size + 6}]
 set caption [list \
   "Global route of the final placement on [string map {- " to "} $route_layers], with the routed wires removed first." \
   "Colour gives demand over capacity per gcell over all layers, as in the legend at the top right." \

@@ -11,36 +11,15 @@ report_worst_slack -max
 report_tns -max
 
 # Count the endpoints within a slack limit by the units at both ends
-# A path's unit is the first part of its instance name, or the port. The
-# limit is 50 ps unless SLACK_LIMIT_PS gives another.
+# The limit is 50 ps unless SLACK_LIMIT_PS gives another.
 set slack_limit 50.0
 if {[info exists ::env(SLACK_LIMIT_PS)]} { set slack_limit $::env(SLACK_LIMIT_PS) }
-proc unit_of {pin} {
-  set name [get_full_name $pin]
-  if {[llength [get_ports -quiet $name]]} { return "port [regsub {\[.*$} $name {}]" }
-  return [lindex [split $name .] 0]
-}
-set groups [dict create]
-set worst [dict create]
-set near 0
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max $slack_limit] {
-  incr near
-  set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
-  dict incr groups $key
-  set slack [get_property $path slack]
-  if {![dict exists $worst $key] || $slack < [dict get $worst $key]} { dict set worst $key $slack }
-}
-
-# Report the groups, worst first
+source scripts/unit_pairs.tcl
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max $slack_limit]
 set out [open $::env(REPORT) w]
-puts $out "endpoints under $slack_limit ps of setup slack at SS: $near"
-foreach key [lsort -command {apply {{a b} {
-    upvar worst worst
-    expr {[dict get $worst $a] < [dict get $worst $b] ? -1 : 1}
-  }}} [dict keys $worst]] {
-  puts $out [format "%8.1f ps %6d endpoints  %s" [dict get $worst $key] [dict get $groups $key] $key]
-}
+puts $out "endpoints under $slack_limit ps of setup slack at SS: [llength $paths]"
+report_unit_pairs $paths $out
 close $out
 puts [exec head -16 $::env(REPORT)]
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $::env(REPORT).paths
