@@ -1250,3 +1250,210 @@ The change uses 10 of the 672 spares. After it, 323 logic cells lie beyond
 master still reaches every logic cell. A next change that needs an AOI21 or an
 inverter near those cells, the farthest of them in the payload pipeline's last
 stage, must count on 31 um.
+
+Derivative with a deeper tag table (release 1.6)
+-------------------------------------------------
+
+The derivative (sign-off level ``nancy_dam_tag4k``) is a part with twice the
+tag table, 4 ways x 1,024 sets, for adapters that keep more puts in flight.
+It has release 1.5's function (window entry bits 54 and 55), the same ports,
+clocks, modes, I/O budgets, corners, scan chains, layers, Vt mix and IR limit
+as revision A at 1.0 GHz, and an outline of its own. It has no revision B,
+so its core has no strip and no placement blockage. The interface's section
+"Deeper tag table" gives its table and address map.
+
+Sources
+~~~~~~~
+
+The derivative's RTL, model and bench changes are a third patch set,
+``eco/tag4k``, applied to a copy after the two ECO patch sets, as the ECOs
+are (``make tag4k-source``). A parameter whose default keeps the released
+netlists was the other choice. It was not taken because the index of a table
+access is a field of a packed type shared by five modules, the bench's
+address map is spread over its tests, and a parameter would change the text
+of files whose released layouts must rebuild byte for byte. With patches the
+released sources do not change at all, and ``make check-releases`` shows
+that releases 1.0 to 1.5 still rebuild their final DEFs.
+
+Tag lookup
+~~~~~~~~~~
+
+The set index is tag bits 9:0 and the bank is tag bit 0, as before. Bank *b*
+way *w* is a pair of ``fakeram7_256x32`` macros (``g_half[0]`` and
+``g_half[1]``): set bit 9 selects the macro and set bits 8:1 address both.
+Each bank's set bit 9 comes from the lowest lane that reads the bank, as its
+address does, or from the table access, and only the selected macro of each
+pair is enabled, so a lookup still reads four macros. The bank's bit is
+registered at TAGRD's edge with the read, and the pair's two outputs meet in
+a 2:1 selection by that register ahead of the 4-way compare. A write reaches
+only the macro of its own set's bit 9. Two lanes conflict, as before, when
+they use one bank and different sets, now compared on set bits 9:1. The tag
+entry and the compare are unchanged, so an entry written with tag bit 9
+unlike its set's never hits.
+
+Enabling both macros of a pair on a lookup would change nothing at the ports
+(the unselected wrapper's hold register is reloaded before that macro is
+next selected), so it is a power-only difference and not a hand mutant.
+
+Pipeline
+~~~~~~~~
+
+The stages are the released ones. The selection lengthens only the path from
+a tag macro through the compare into the TAGCMP registers; the window index
+is already registered there, so the window macro's address is not on it. The
+released pipeline reaches t+8, so one stage could have been added within the
+limit of nine cycles, at the cost of about 1,044 flops (the selected macro
+outputs and every lane's payload and header) and 310 um2. The first
+placement (run 022) decided against it: the tag macro path has +95.0 ps on
+placement estimates, against +171.7 ps in release 1.0's placement, while the
+worst path of the design (window check to write output) has +57.0 ps. The
+latency stays at eight cycles, and the Murphi models, which cover no changed
+stage, were not run again.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Count
+     - Area (um2)
+   * - tag, 4 ways x 2 banks x 2 halves
+     - ``fakeram7_256x32``
+     - 16
+     - 5,617.9
+   * - window, 2 banks
+     - ``fakeram7_128x64``
+     - 2
+     - 722.3
+   * - counters, 2 banks
+     - ``fakeregfile_128x64``
+     - 2
+     - 561.8
+   * - total
+     - 
+     - 20
+     - 6,902.0
+
+Static IR drop is judged with every macro at the specification's power
+(3 mW per 256x32, 4 mW per 128x64), 64 mW in all, although only half of the
+tag macros are read in any cycle.
+
+Sizes
+~~~~~
+
+The floorplan stage sizes the derivative as it sizes revision A: synthesized
+cells and macros at 41% of the core, a die 1.7 times as wide as it is high
+and a 2.16 um margin. With the netlist of run 022:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Derivative
+   * - Cells, synthesized (the layout's count)
+     - 5,102 um2
+     - 5,263 um2
+   * - Macros
+     - 4,093 um2
+     - 6,902 um2
+   * - Core rows (0.27 um)
+     - 422
+     - 486
+   * - Core (um)
+     - 196.83 x 113.94
+     - 226.10 x 131.22
+   * - Die (um)
+     - 201.15 x 118.26
+     - 230.42 x 135.54
+   * - Die area (um2)
+     - 23,788
+     - 31,231
+
+The limits' goal is 32,500 um2. A die of that area with the same shape has a
+core of 230.74 x 133.95 um, which holds 12,672 um2 at 41%, or 5,770 um2 of
+cells beside the macros. The derivative's 5,263 um2 leave 507 um2, more than
+the 310 um2 of an added stage.
+
+Floorplan
+~~~~~~~~~
+
+One row of 20 macros does not fit: with the flow's channels (6 um for a tag
+pair, 9 um for the window pair, 13 um for the counter pair), 2 um gaps
+between pairs, the 4 um centre gap and the 14.16 um south-west gap, it needs
+288.1 um against a core 226.1 um wide. The two macros of each bank way are
+therefore stacked, set bit 9 low below and high above, and each tag pin
+channel serves the four macros of two stacks. A channel carries the pins of
+the lower macros past the upper ones, about 300 pins, which at 32 pins per um
+need 9.4 um, so the tag channels are 12 um, twice the released width. The
+window and counter macros stay east of the tags, in the order of use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the row
+     - Width (um)
+   * - south-west gap
+     - 14.16
+   * - 4 tag pairs of stacks, 2 x 8.36 + 12
+     - 114.88
+   * - window pair, 2 x 16.72 + 9
+     - 42.44
+   * - counter pair, 2 x 8.36 + 13
+     - 29.72
+   * - gaps, 4 x 2 + 4
+     - 12.00
+   * - row
+     - 213.20
+
+The row ends 12.9 um short of the core's east edge. The upper macros stand on
+the placement grid 42.144 um above the lower ones, so the stacks reach
+y = 86.30 um, and 46.0 um of core remains above them and their halo (56.5 um
+above revision B's row) for the payload band, which crosses from west to east
+there. That band is the floorplan's tight spot.
+
+.. code-block:: text
+
+                 north: cpl_* above the event queue
+    +-------------------------------------------------------------+
+    | car  | payload pipeline, lanes 0 and 1, west to east  | wr_* |
+    | in   | tag compare, window check, counters, events    | port |
+    | AHB  |  TT TT  TT TT  TT TT  TT TT                    | regs |
+    |      |  TT TT  TT TT  TT TT  TT TT     W  W    C  C   |      |
+    +-------------------------------------------------------------+
+      south: AHB and scan in the south-west gap, clk in the row's centre gap
+
+The first floorplan (run 022) was kept. Global routing of the final
+placement puts 580 of 72,696 gcells outside the macros at 80% or more and 2
+at 100% (revision A: 674 of 59,211 and 1). In the band over the stacks 0.4%
+of the gcells reach 80%, against 1.8% in revision A's band over its row,
+because the rest of the pipeline spreads east of the tags over the lower
+window and counter macros. The warmest area is the south-west gap beside the
+first stack (10.8%), where the fabric-side logic stands by its pins.
+Detailed routing ends with no violation.
+
+Pins
+~~~~
+
+Every edge keeps its pin groups, layers and order, and the positions are the
+derivative's own (``flow/pin_order_tag4k.txt``). Each group moves from its
+released place by a multiple of 0.384 um, which keeps M4 and M6 pins on their
+tracks. The carrier pins are centred on the band above the stacks, the
+write-request pins on the core, the completion pins on the north edge, and
+``clk`` and ``rst_n`` stand in the row's centre gap (x = 106.5 to 110.5 um).
+The floorplan check holds the layout to that pin order, and the pin
+comparison holds each edge's order and every layer to revision A's.
+
+Build
+~~~~~
+
+``make tag4k-gds`` builds the derivative into ``build/tag4k``, ``make
+tag4k-checks`` runs its own checks, ``make views`` writes its views into
+``build/views/tag4k``, and ``signoff/nancy_dam_tag4k.toml`` signs it off.
+The rest of the flow is revision A's: 12 scan chains stitched by location, 11
+on ``clk`` and one on ``hclk``, clock trees with the gates of consecutive
+stages on shared leaves (the speed grade's and the base's method), routing on
+M2 to M7 with M1 for pin access, fill and GDS.

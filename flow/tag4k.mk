@@ -124,6 +124,8 @@ tag4k-placed-paths: $(TAG4K)/6_place.odb
 
 # Pictures of the routed derivative and its congestion
 TAG4K_PART := derivative with 4,096 tags
+# The band over the tag stacks and the south-west gap beside them, in um
+TAG4K_REGIONS := band 16.32 87.38 139.20 133.38; south-west-gap 2.16 2.16 15.24 86.30
 .PHONY: tag4k-pictures
 tag4k-pictures: build/pictures/tag4k_final.png build/pictures/tag4k_small.png build/pictures/tag4k_congestion.png
 
@@ -139,8 +141,8 @@ build/pictures/tag4k_small.png: $(TAG4K)/final.def $(TAG4K)/floorplan.txt script
 	  > $(@D)/small_tag4k.log 2>&1 || (tail -5 $(@D)/small_tag4k.log; exit 1)
 	@echo "picture: $@"
 
-build/pictures/tag4k_congestion.png: $(TAG4K)/final.def scripts/congestion.tcl flow/settings.tcl
+build/pictures/tag4k_congestion.png: $(TAG4K)/final.def scripts/congestion.tcl flow/settings.tcl flow/tag4k.mk
 	@mkdir -p $(@D)
-	DEF=$< PICTURE=$@ PART_NAME="$(TAG4K_PART)" $(PICTURE) scripts/congestion.tcl > $(@D)/congestion_tag4k.log 2>&1 \
+	DEF=$< PICTURE=$@ PART_NAME="$(TAG4K_PART)" CONGESTION_REGIONS="$(TAG4K_REGIONS)" $(PICTURE) scripts/congestion.tcl > $(@D)/congestion_tag4k.log 2>&1 \
 	  || (tail -5 $(@D)/congestion_tag4k.log; exit 1)
-	@tail -2 $(@D)/congestion_tag4k.log
+	@grep "^Outside\|^Region" $(@D)/congestion_tag4k.log

@@ -74,6 +74,32 @@ set summary [format "Outside the macros: peak %.0f%%, %d of %d gcells at 80%% or
 puts "wrote $map"
 puts $summary
 
+# Sum up the regions that a layout names, by gcell centre
+# CONGESTION_REGIONS holds "name lx ly ux uy" entries in um, separated by
+# semicolons.
+if {[info exists ::env(CONGESTION_REGIONS)]} {
+  foreach region [split $::env(CONGESTION_REGIONS) ";"] {
+    lassign [string trim $region] name rlx rly rux ruy
+    set values {}
+    set text [open $map]
+    gets $text
+    while {[gets $text line] >= 0} {
+      lassign [split $line ,] lx ly ux uy value
+      set x [expr {($lx + $ux) / 2.0}]
+      set y [expr {($ly + $uy) / 2.0}]
+      if {$x >= $rlx && $x <= $rux && $y >= $rly && $y <= $ruy} { lappend values $value }
+    }
+    close $text
+    if {[llength $values] == 0} { error "region $name holds no gcell" }
+    set values [lsort -real $values]
+    set count [llength $values]
+    set hot [llength [lmap value $values { expr {$value >= 80.0 ? 1 : [continue]} }]]
+    puts [format "Region %s: %d gcells, median %.0f%%, 95th percentile %.0f%%, peak %.0f%%, %d at 80%% or more." \
+      $name $count [lindex $values [expr {$count / 2}]] [lindex $values [expr {int($count * 0.95)}]] \
+      [lindex $values end] $hot]
+  }
+}
+
 # Caption the picture
 set margin_x 12.0
 set margin_bottom 16.0
