@@ -18,6 +18,7 @@ MACRO_HALO = 1.08
 SPARE = re.compile(r"spare_\d+_\d+$")
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 MACRO_ORDER = ["fakeram7_256x32"] * 8 + ["fakeram7_128x64"] * 2 + ["fakeregfile_128x64"] * 2
+STACK = re.compile(r"u_tag_lookup\.g_bank\[(\d)\]\.g_half\[(\d)\]\.g_way\[(\d)\]\.u_ram\.u_macro$")
 EDGES = {
     "west": re.compile(r"car_"),
     "east": re.compile(r"wr_"),
@@ -172,6 +173,8 @@ def trace_chain(design, index):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--revision", choices=["A", "B"], required=True)
+    parser.add_argument("--part", choices=["released", "tag4k"], default="released",
+                        help="tag4k: the derivative, with stacked tag macros and no revision B")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--chains", required=True)
@@ -181,7 +184,10 @@ def main():
     arguments = parser.parse_args()
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
-    print(f"floorplan check: revision {arguments.revision}, {arguments.def_file}")
+    derivative = arguments.part == "tag4k"
+    if derivative and arguments.revision != "A":
+        parser.error("the derivative has only a full outline (--revision A)")
+    print(f"floorplan check: revision {arguments.revision}, {arguments.part} part, {arguments.def_file}")
     design = Design(arguments.def_file)
     plan = read_floorplan(arguments.floorplan)
     check = Check()
@@ -241,7 +247,9 @@ def main():
     top_blocks = [b for b in design.blockages
                   if abs(b[1] - (core_uy - strip)) < 0.01 and abs(b[3] - core_uy) < 0.01
                   and b[0] <= core_lx + 0.01 and b[2] >= core_ux - 0.01]
-    if arguments.revision == "A":
+    if derivative:
+        check.expect(strip == 0 and not design.blockages, "no strip and no placement blockage")
+    elif arguments.revision == "A":
         check.expect(len(top_blocks) == 1, f"a placement blockage covers the top {strip:.2f} um of the core")
         intruders = [n for n, (m, loc) in design.components.items()
                      if loc and m in sizes and not m.startswith(("TAPCELL", "FILLER")) and loc[1] >= core_uy - strip - 0.001]
@@ -250,19 +258,52 @@ def main():
         check.expect(not design.blockages, "no placement blockage")
 
     # Macros
-    macros = sorted(((loc[0], name, master, loc) for name, (master, loc) in design.components.items()
-                     if master not in sizes), key=lambda entry: entry[0])
-    check.expect([m[2] for m in macros] == MACRO_ORDER,
-                 "macros run west to east: 8 tag, 2 window, 2 counter")
-    boxes = []
-    for x, name, master, (lx, ly, orient) in macros:
+    # A column is the macros at one x, from south to north; in the released
+    # parts each column is one macro.
+    macros = sorted(((loc[0], loc[1], name, master, loc) for name, (master, loc) in design.components.items()
+                     if master not in sizes), key=lambda entry: entry[:2])
+    all_boxes = []
+    for x, y, name, master, (lx, ly, orient) in macros:
         width, height = macro_size(master, lef_dir)
-        boxes.append((lx, ly, lx + width, ly + height, orient, name))
+        all_boxes.append((lx, ly, lx + width, ly + height, orient, name, master))
+    columns = []
+    for box in all_boxes:
+        if columns and abs(columns[-1][0][0] - box[0]) < 0.01:
+            columns[-1].append(box)
+        else:
+            columns.append([box])
+    boxes = [column[0] for column in columns]
+    if derivative:
+        check.expect([(column[0][6], len(column)) for column in columns]
+                     == [("fakeram7_256x32", 2)] * 8 + [("fakeram7_128x64", 1)] * 2 + [("fakeregfile_128x64", 1)] * 2,
+                     "macros run west to east: 8 stacked tag columns of two, 2 window, 2 counter")
+        stacked = []
+        for column in columns[:8]:
+            keys = [STACK.match(box[5]) for box in column]
+            if len(column) != 2 or not all(keys):
+                stacked.append(f"column at x {column[0][0]:.2f} is not two tag macros")
+                continue
+            lower, upper = keys
+            if (lower.group(1), lower.group(3)) != (upper.group(1), upper.group(3)):
+                stacked.append(f"column at x {column[0][0]:.2f} mixes bank ways")
+            if (lower.group(2), upper.group(2)) != ("0", "1"):
+                stacked.append(f"column at x {column[0][0]:.2f} does not hold set bit 9 low below and high above")
+            if not 0.0 <= column[1][1] - column[0][3] < 0.5:
+                stacked.append(f"column at x {column[0][0]:.2f} has a gap of {column[1][1] - column[0][3]:.2f} um")
+            if column[1][4] != column[0][4]:
+                stacked.append(f"column at x {column[0][0]:.2f} turns its macros differently")
+        check.expect(not stacked, "each tag column stacks one bank way's two macros, set bit 9 low below and "
+                     "high above, abutting and turned alike" + (": " + ", ".join(stacked[:4]) if stacked else ""))
+    else:
+        check.expect([box[6] for box in all_boxes] == MACRO_ORDER,
+                     "macros run west to east: 8 tag, 2 window, 2 counter")
+        check.expect(len(columns) == len(all_boxes), "no macro stands above another")
     check.expect(all(abs(b[1] - core_ly) < 0.01 for b in boxes), "macros stand in one row on the core's south edge")
-    check.expect(all(b[0] >= die_lx and b[2] <= die_ux and b[3] <= die_uy for b in boxes), "macros lie inside the die")
+    check.expect(all(b[0] >= die_lx and b[2] <= die_ux and b[3] <= die_uy for b in all_boxes),
+                 "macros lie inside the die")
     check.expect([b[4] for b in boxes] == ["FN", "N"] * 6, "macros form pairs MY and R0 that face a shared channel")
     halo_hits = 0
-    for lx, ly, ux, uy, orient, name in boxes:
+    for lx, ly, ux, uy, orient, name, master in all_boxes:
         for row_lx, row_y, row_ux in design.rows:
             if row_y < uy + MACRO_HALO and row_y + 0.27 > ly and row_lx < ux + MACRO_HALO and row_ux > lx - MACRO_HALO:
                 halo_hits += 1
@@ -270,6 +311,8 @@ def main():
 
     # Pins
     side_top = core_ly + (a_core_height - strip)
+    if derivative:
+        side_top = core_uy
     first_macro = boxes[0][0]
     gaps = [(boxes[i][2], boxes[i + 1][0]) for i in range(len(boxes) - 1) if boxes[i][4] == "N"]
     clock_gap = max(gaps, key=lambda gap: gap[1] - gap[0])

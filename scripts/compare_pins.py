@@ -63,6 +63,9 @@ def main():
     parser.add_argument("--pin-order", default="flow/pin_order.txt", help="the team's pin order")
     parser.add_argument("--same-outline", action="store_true",
                         help="the candidate takes the reference's slot, so north pins stay too")
+    parser.add_argument("--order-only", metavar="PIN_ORDER",
+                        help="the candidate is a part of its own outline, placed from this pin order: "
+                        "compare each edge's order and layers, not the places")
     arguments = parser.parse_args()
 
     print(f"pin comparison: {arguments.candidate} against {arguments.reference}")
@@ -92,6 +95,23 @@ def main():
     expect(not moved_edge, "every pin stays on its edge", moved_edge)
     counts = {edge: sum(1 for e in edges.values() if e == edge) for edge in ("west", "east", "south", "north")}
     print("      pins by edge: " + ", ".join(f"{edge} {count}" for edge, count in counts.items()))
+
+    # A part of its own outline keeps each edge's order and every layer
+    if arguments.order_only:
+        for edge in ("west", "east", "south", "north"):
+            names = [name for name in common if edges[name] == edge]
+            along = "y" if edge in ("west", "east") else "x"
+            order_a = sorted(names, key=lambda n: (pins_a[n][along], n))
+            order_b = sorted(names, key=lambda n: (pins_b[n][along], n))
+            expect(order_a == order_b, f"{len(names)} {edge} pins keep their order",
+                   [f"position {i}: {a} in A, {b} in B" for i, (a, b) in enumerate(zip(order_a, order_b)) if a != b])
+        relayered = [f"{name}: {pins_a[name]['layer']} in A, {pins_b[name]['layer']} in B"
+                     for name in common if pins_a[name]["layer"] != pins_b[name]["layer"]]
+        expect(not relayered, "every pin keeps its layer", relayered)
+        orders = (("A", die_a, pins_a, arguments.pin_order), ("B", die_b, pins_b, arguments.order_only))
+        check_pin_orders(expect, orders)
+        print(f"pin comparison: {failures} failed")
+        sys.exit(1 if failures else 0)
 
     # West, east and south pins keep place, layer and shape, and north pins
     # too where both have the same outline
@@ -128,8 +148,15 @@ def main():
     expect(not relayered, "north pins keep their layers", relayered)
 
     # Both revisions against the pin order
-    order = read_pin_order(arguments.pin_order)
-    for label, die, pins in (("A", die_a, pins_a), ("B", die_b, pins_b)):
+    check_pin_orders(expect, (("A", die_a, pins_a, arguments.pin_order), ("B", die_b, pins_b, arguments.pin_order)))
+    print(f"pin comparison: {failures} failed")
+    sys.exit(1 if failures else 0)
+
+
+def check_pin_orders(expect, layouts):
+    """Each layout's pins against its pin order."""
+    for label, die, pins, order_file in layouts:
+        order = read_pin_order(order_file)
         differ = []
         for name in sorted(set(order) | set(pins)):
             if name not in pins or name not in order:
@@ -140,10 +167,7 @@ def main():
             if pin["layer"] != order[name][1] or abs(pin["x"] - want_x) > 0.05 or abs(pin["y"] - want_y) > 0.05:
                 differ.append(f"{name}: {pin['layer']} ({pin['x']:.3f}, {pin['y']:.3f}), the pin order says "
                               f"{order[name][1]} ({want_x:.3f}, {want_y:.3f})")
-        expect(not differ, f"revision {label}'s {len(pins)} pins stand where the pin order puts them", differ)
-
-    print(f"pin comparison: {failures} failed")
-    sys.exit(1 if failures else 0)
+        expect(not differ, f"{label}'s {len(pins)} pins stand where {order_file} puts them", differ)
 
 
 if __name__ == "__main__":
