@@ -301,7 +301,8 @@ include flow/views.mk
 # every configuration
 # This comes after the includes, whose folders its rules name.
 # Every stage is rebuilt from content stamps, so a clean checkout runs the
-# whole flow, the ECO, the speed grade and the base. Every configuration is
+# whole flow, the ECO, the speed grade, the base, its change and the
+# derivative. Every configuration is
 # judged at the release bars against the recorded figures, which make
 # signoff-record writes after a change. The configurations run one at a time,
 # because a mutant whose proof runs beside another run's mutants can time out
@@ -309,7 +310,7 @@ include flow/views.mk
 # 30 minutes and up to about 20 GB. Every step runs, and the target fails at
 # the end if any failed.
 SIGNOFF_CONFIGS := reva revb reva_eco revb_eco revb_1100mhz revb_base2 revb_base2_1100mhz revb_base2_eco \
-  revb_base2_eco_1100mhz
+  revb_base2_eco_1100mhz tag4k
 SIGNOFF_JOBS := 8
 ROUTED_CHECKS := check-floorplan test-check-floorplan test-check-floorplan-revb compare-pins test-compare-pins \
   scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets clock-report
@@ -328,13 +329,14 @@ define signoff_runs
 	exit $$status
 endef
 
-SIGNOFF_LAYOUTS := gds gds-revb eco grade-gds grade-design base-gds base-design base-eco quiet-design
+SIGNOFF_LAYOUTS := gds gds-revb eco grade-gds grade-design base-gds base-design base-eco quiet-design tag4k-gds \
+  tag4k-source
 
 signoff: $(SIGNOFF_LAYOUTS)
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks grade-checks base-checks base-eco-checks check-views test-check-views \
-	  check-releases test-check-releases || status=1; \
+	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks grade-checks base-checks base-eco-checks tag4k-checks \
+	  check-views test-check-views check-releases test-check-releases || status=1; \
 	$(MAKE) signoff-runs || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; exit 1; fi; \
 	echo "signoff: every configuration and every own check passed"

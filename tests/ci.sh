@@ -45,7 +45,8 @@ layout_steps() {
 layout_steps &
 layout_job=$!
 
-# Function checks in three lanes beside the layout, each at pinned jobs
+# Function checks in three lanes and the derivative in a fourth, beside the
+# layout, each at pinned jobs
 # A lane's steps run in turn, and every verdict goes to the shared file.
 JOBS=${CI_JOBS:-3}
 export JOBS
@@ -90,15 +91,35 @@ quiet_lane() {
   done
 }
 
+# Release 1.6: the derivative with a deeper tag table, its layout through
+# placement and then its sources
+derivative_lane() {
+  step "derivative: synthesis and placement" make tag4k-place
+  step "derivative: equivalence of the placed netlist" make tag4k-equivalence
+  step "derivative: early sign-off" make tag4k-early
+  step "derivative: floorplan check" make tag4k-check-floorplan
+  step "derivative floorplan check rejects a tag column of two bank ways" make test-tag4k-check-floorplan
+  step "derivative: bench of the patched sources" signoff run signoff/nancy_dam_tag4k.toml \
+    --only lock,design,bench --out build/signoff/ci-tag4k-bench -j "$JOBS"
+  step "derivative: mutants of the patched sources" signoff run signoff/nancy_dam_tag4k.toml --only mutants \
+    --out build/signoff/ci-tag4k-mutants -j "$JOBS"
+  step "derivative: coverage of the patched sources" signoff run signoff/nancy_dam_tag4k.toml --only coverage \
+    --out build/signoff/ci-tag4k-coverage -j "$JOBS"
+  step "derivative: hand mutants of the changed logic" make tag4k-mutants
+}
+
 # The patched copies first, which the lanes share
 step "quiet window: patched sources" make quiet-source
+step "derivative: patched sources" make tag4k-source
 
 function_lane &
 function_job=$!
 eco_lane &
 eco_job=$!
+derivative_lane &
+derivative_job=$!
 quiet_lane
-wait "$function_job" "$eco_job"
+wait "$function_job" "$eco_job" "$derivative_job"
 
 # Checks of the placed layouts
 wait "$layout_job"
@@ -107,6 +128,8 @@ step "floorplan check rejects a pin on the wrong edge" make test-check-floorplan
 step "floorplan check rejects a revision B die over 88% of revision A's" make test-check-floorplan-revb
 step "pins of revision B against revision A" python3 scripts/compare_pins.py build/reva/6_place.def build/revb/6_place.def
 step "pin comparison rejects a moved pin" bash tests/cases/compare_pins_moved/run.sh build/reva/6_place.def build/revb/6_place.def
+step "derivative: pins in revision A's order and layers" make tag4k-compare-pins
+step "pin order comparison rejects two swapped pins" make test-tag4k-compare-pins
 
 # Netlist checks on the placed revisions
 step "scan shift through every chain" make scan-sim
