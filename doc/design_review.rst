@@ -274,3 +274,58 @@ it. Figures come from the runs named in runs/.
      - The mapper only gates the replaced net by a late input of its driver,
        and the stage's proof stops on any difference.
      - run 020; ``equiv``, ``rtl`` and ``gatesim`` in sign-off
+   * - N4
+     - Adapters that keep more puts in flight need 4,096 tags; the released
+       table holds 2,048 in 12 macros, and one south row of 20 macros needs
+       288.1 um against a core 226.1 um wide.
+     - high
+     - A derivative part (``nancy_dam_tag4k``) with 4 ways x 1,024 sets: two
+       macros per bank way, selected by set bit 9 and stacked in one column,
+       on its own outline and pin order, as patches after release 1.5's.
+     - runs 022 and 023 (floorplan, sign-off of ``nancy_dam_tag4k``); the
+       deep table and deep map checks of the derivative's bench; its hand
+       mutants
+   * - R21
+     - With 6,902 um2 of macros, a 32,000 um2 die at 41% holds about
+       5,570 um2 of cells, and an added stage (about 1,044 flops, 310 um2)
+       would take the die over it or the utilization off 41%.
+     - high
+     - The outline goal is 32,500 um2 (5,770 um2 of cells), and whether a
+       stage is needed was decided at the first placement, before the
+       outline was fixed: none was (run 022).
+     - the die-area goal and the starting-utilization checks on the placed
+       and routed derivative
+   * - R22
+     - A stage "at the tag read to the window address" splits no path: the
+       window index is already registered at TAGCMP, and the lengthened path
+       runs from a tag macro through the selection and the compare.
+     - low
+     - That path is the one read after placement: +95.0 ps against the
+       design's worst of +57.0 ps, so no stage was added.
+     - run 022 (worst path of each pair of units and of the tag macros)
+   * - R23
+     - A read enable reaching both macros of a pair changes nothing at the
+       ports, so a hand mutant of it cannot fail and the mutant script would
+       fail in CI.
+     - low
+     - The hand mutants change function (write enable to both or the wrong
+       half, enable and selection to the wrong half, address decode at each
+       region edge); the read enable is listed as a power-only change.
+     - ``make tag4k-mutants`` in CI (14 and 17 mutants, all caught)
+   * - R24
+     - One row of 20 macros needs 288.1 um, not 245 um; the stacked row
+       needs 213.2 um and leaves 46.0 um over the stacks for the payload
+       band, against 56.5 um over revision B's row.
+     - low
+     - The plan derives the row from the flow's widths and names the band
+       over the stacks as the tight spot, judged on the congestion map.
+     - run 022: 0.4% of the band's gcells at 80% or more (1.8% in revision
+       A's band)
+   * - R25
+     - The floorplan check expects one south row of 12 macros in six pairs,
+       so it fails on any layout of the derivative.
+     - low
+     - The check takes ``--part tag4k``: 20 macros, stacked columns of one
+       bank way, R0 and MY, order of use, no strip.
+     - the floorplan check in CI on the placed derivative, and
+       ``tests/cases/floorplan_tag4k_ways_mixed``

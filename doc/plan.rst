@@ -1447,6 +1447,46 @@ write-request pins on the core, the completion pins on the north edge, and
 The floorplan check holds the layout to that pin order, and the pin
 comparison holds each edge's order and every layer to revision A's.
 
+Verification
+~~~~~~~~~~~~
+
+The derivative's bench patch moves every check of the locked bench and of
+the two ECO patches to the derivative's map, spreads tags over the 10-bit
+set, and loads all 4,096 entries for the sustained workload. The sign-off
+allows a bench twelve runs at most, and the released bench has twelve, so the
+derivative's own checks run inside released runs, after those runs' own
+checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Run in
+     - Cover
+   * - deep table
+     - ``test=conflicts`` and the three ``test=random`` runs (four seeds)
+     - hits and misses in both halves of every bank way, the upper set
+       written after the lower; lane pairs whose tags differ only in set bit
+       9, each hitting its own entry, and pairs in one set; entries whose
+       bit 8 is unlike their set's bit 9, which never hit; 24 tag writes in
+       mid-traffic that retarget, drop or restore an upper-half entry that
+       the next carrier uses; exact counts of hits, misses and faults
+   * - deep map
+     - ``test=tables``
+     - reads and writes at each region's first and last entry (0x0000,
+       0x3FFC, 0x4000, 0x47F8, 0x4800, 0x4FFC, control at 0x5000, status at
+       0x5004), the sizes and addresses that end with ERROR, a 32-bit write
+       at 0x2000 that reaches tag set 512 way 0 and no window, 0x3000 and
+       0x3004 as tag entries, and traffic through the entries at the edges
+
+The hand mutants of the changed logic (``make tag4k-mutants``) are 14 in the
+tag lookup (a write reaching both macros of a pair or the wrong one, the
+enable, the selection and the table read going to the wrong half, the split
+and the compare without bit 9) and 17 in the address decode (each region's
+edges in both directions, and aliases). Every one fails a bench run. Whether
+a lane pair splits is not seen at the ports, so it is checked only by each
+lane hitting its own entry.
+
 Build
 ~~~~~
 

@@ -18,11 +18,10 @@ eco: $(ECO)/reva/final.gds $(ECO)/revb/final.gds $(ECO_PROOFS)
 eco-proof: $(ECO_PROOFS)
 eco-source: $(ECO_SOURCE)/design.json
 
-# Patched copy of the sources, bench and model
-# $(call patched_copy,FOLDER,PATCHES[,MORE_RUNS_FILE])
+# Patched copy of the sources, bench and model: $(call patched_copy,FOLDER,PATCHES)
 define patched_copy
 $(1)/inputs.sum: $(RTL) $(wildcard rtl/models/*.sv) model/nancy_dam_model.sv tb/nancy_dam_tb.sv \
-  tests/run_bench.sh design.json scripts/eco_design.py $(2) $(3) FORCE
+  tests/run_bench.sh design.json scripts/eco_design.py $(2) FORCE
 	$$(stamp)
 
 $(1)/design.json: $(1)/inputs.sum
@@ -33,7 +32,7 @@ $(1)/design.json: $(1)/inputs.sum
 	@for patch in $(2); do \
 	  echo "eco: applying $$$$patch"; \
 	  patch -p1 --no-backup-if-mismatch -d $(1) < $$$$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(1) $(if $(3),--more-runs $(3)) > $$@
+	python3 scripts/eco_design.py design.json $(1) > $$@
 endef
 
 $(eval $(call patched_copy,$(ECO_SOURCE),$(ECO_PATCHES)))

@@ -14,7 +14,7 @@ TAG4K_RTL := $(addprefix $(TAG4K_SOURCE)/,$(RTL))
 tag4k-source: $(TAG4K_SOURCE)/design.json
 tag4k-synth: $(TAG4K_NETLIST)
 
-$(eval $(call patched_copy,$(TAG4K_SOURCE),$(TAG4K_PATCHES),tests/eco/tag4k.runs))
+$(eval $(call patched_copy,$(TAG4K_SOURCE),$(TAG4K_PATCHES)))
 
 $(TAG4K_RTL): $(TAG4K_SOURCE)/design.json ;
 

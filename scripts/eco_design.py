@@ -5,21 +5,12 @@ import sys
 
 
 def main():
-    arguments = sys.argv[1:]
-    more_runs = []
-    if len(arguments) >= 2 and arguments[-2] == "--more-runs":
-        with open(arguments[-1]) as handle:
-            more_runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-        arguments = arguments[:-2]
-    if len(arguments) not in (2, 3):
-        print("usage: eco_design.py DESIGN_JSON COPY_FOLDER [CORE_TARGET_NS] [--more-runs FILE]", file=sys.stderr)
+    if len(sys.argv) not in (3, 4):
+        print("usage: eco_design.py DESIGN_JSON COPY_FOLDER [CORE_TARGET_NS]", file=sys.stderr)
         return 2
-    source, copy = arguments[0], arguments[1].rstrip("/")
+    source, copy = sys.argv[1], sys.argv[2].rstrip("/")
     with open(source) as handle:
         design = json.load(handle)
-
-    # Add the bench runs of a derivative's own checks
-    design["bench"]["plusargs"] += more_runs
 
     # Point the sources, the bench and the model into the copy
     design["files"] = [f"{copy}/{path}" for path in design["files"]]
@@ -29,10 +20,10 @@ def main():
     # Run a speed grade's bench at its own core period
     # Every run is given the fabric period of the description, since the
     # bench otherwise derives it from the core period.
-    if len(arguments) == 3:
+    if len(sys.argv) == 4:
         periods = {clock["port"]: clock for clock in design["clocks"]}
-        periods["clk"]["period_ns"] = float(arguments[2])
-        periods["clk"]["target_ns"] = float(arguments[2])
+        periods["clk"]["period_ns"] = float(sys.argv[3])
+        periods["clk"]["target_ns"] = float(sys.argv[3])
         fabric = f"+hclk_period_ns={periods['hclk']['period_ns']:g}"
         runs = []
         for run in design["bench"]["plusargs"]:

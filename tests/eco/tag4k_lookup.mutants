@@ -1,6 +1,6 @@
 # Hand mutants of the tag table's macro pairs
 file: rtl/tag_lookup.sv
-runs: +test=deep_table; +test=tables; +test=random +seed=1
+runs: +test=conflicts; +test=tables; +test=random +seed=1
 # A macro writes only while enabled, so the write enable alone reaching the
 # other macro of a pair changes nothing. This mutant enables that macro too.
 write_both: way_we[b][h][w] = op_way && op_s1.write && op_s1.index[11] == 1'(h); -> way_we[b][h][w] = op_way && op_s1.write; if (way_we[b][h][w]) way_ce[b][h][w] = advance;

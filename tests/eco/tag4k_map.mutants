@@ -1,6 +1,6 @@
 # Hand mutants of the derivative's address map
 file: rtl/ahb_slave.sv
-runs: +test=deep_map; +test=fabric_reset; +test=tables
+runs: +test=tables; +test=fabric_reset
 tag_end_low: is_tag     = haddr[15:14] == 2'b00 && is_word; -> is_tag     = haddr[15:13] == 3'b000 && is_word;
 tag_end_high: is_tag     = haddr[15:14] == 2'b00 && is_word; -> is_tag     = haddr[15:11] <= 5'b01000 && is_word;
 tag_alias: is_tag     = haddr[15:14] == 2'b00 && is_word; -> is_tag     = haddr[14] == 1'b0 && is_word;
