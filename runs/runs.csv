@@ -32,3 +32,5 @@ run,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold,overflow,drc
 019-release-1.4,2026-12-23,clean-checkout sign-off of all seven configurations; base at 909 ps shown (SIGNOFF PASS with --release),2,42129,6631.6,44.1,0,+4.8 FF,0,0
 020-quiet-window-eco,2026-12-24,sign-off of the changed base at 909 ps (SIGNOFF PASS with --record; 1.0 ns +107.0 ps),2,42129,6631.6,16.0,0,+4.8 FF,0,0
 021-release-1.5,2026-12-24,clean-checkout sign-off of all nine configurations; changed base at 909 ps shown (SIGNOFF PASS with --release),2,42129,6631.6,16.0,0,+4.8 FF,0,0
+022-derivative-floorplan,2026-12-24,first synthesis and layout of the derivative to GDS (flow's extraction; no stage added),2,43524,6826.0,130.9,0,+9.0 FF,,0
+023-derivative-signoff,2026-12-24,sign-off of the derivative (SIGNOFF PASS with --record),2,43524,6826.0,141.3,0,+10.1 FF,,0

@@ -134,3 +134,18 @@ nancy_dam_revb_eco,setup_slack_ns,0.109955
 nancy_dam_revb_eco,synth_cells,33415
 nancy_dam_revb_eco,timed_endpoints,45169
 nancy_dam_revb_eco,wire_length_um,454063
+nancy_dam_tag4k,bench_latency_max_cycles,8
+nancy_dam_tag4k,bench_submessages_per_kcycle,2000
+nancy_dam_tag4k,cell_area_um2,6825.99
+nancy_dam_tag4k,core_area_um2,29668.6
+nancy_dam_tag4k,die_area_um2,31230.9
+nancy_dam_tag4k,excepted_endpoints,680
+nancy_dam_tag4k,exceptions,16
+nancy_dam_tag4k,hold_slack_ns,0.010053
+nancy_dam_tag4k,max_delays_ns,1.8
+nancy_dam_tag4k,period_ns,1
+nancy_dam_tag4k,power_mw,129.899
+nancy_dam_tag4k,setup_slack_ns,0.141316
+nancy_dam_tag4k,synth_cells,34610
+nancy_dam_tag4k,timed_endpoints,46917
+nancy_dam_tag4k,wire_length_um,538415
