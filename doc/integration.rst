@@ -5,10 +5,11 @@ Nancy-DAM is delivered as two hard blocks from one netlist. Revision A fills
 the full outline and ships in the current stepping. Revision B is the same
 placement on an outline 53 rows lower, because the completion-event engine
 north of it takes the top 12% of the height in the next stepping. Release 1.2
-adds a 1.1 GHz part for revision B's slot, and release 1.4 one base of
-revision B for both speed grades of the next stepping, each with a section of
-its own. This page
-tells you what you need to place either revision in the chip: the outline,
+adds a 1.1 GHz part for revision B's slot, release 1.4 one base of
+revision B for both speed grades of the next stepping, and release 1.6 a
+derivative with a deeper tag table on an outline of its own, each with a
+section of its own. This page tells you what you need to place these blocks
+in the chip: the outline,
 the pins, the supplies, the clocks and the budgets that the block's timing
 assumes of you. The ports themselves are specified in the Nancy-DAM
 interface, and the figures below name the run that measured them.
@@ -452,6 +453,94 @@ Spare inventory after the change
      - 0
      - as in the base
      - 0
+
+The derivative with a deeper tag table
+--------------------------------------
+
+Release 1.6 adds a part of its own for adapters that keep more puts in
+flight: the derivative (level ``nancy_dam_tag4k``, ``build/tag4k``), with 4
+ways x 1,024 sets in the tag table and release 1.5's function, window entry
+bits 54 and 55 included. It does not fit revision A's or revision B's slot.
+Its ports, clocks, resets, scan chains, modes, I/O delays and layers are
+revision A's, and so is everything on this page that names no outline,
+position or figure. ``make views`` builds its views into
+``build/views/tag4k`` (SDC and Liberty at 1.0 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (runs 022 and 023)
+     - Derivative
+   * - Die (um)
+     - 230.418 x 135.540 (31,231 um2), 1.7 times as wide as high
+   * - Core (um), 2.16 um inside the die
+     - 226.098 x 131.220 (486 rows)
+   * - Macros
+     - 20 on the core's south edge: 16 tag macros stacked in 8 columns,
+       then 2 window and 2 counter macros
+   * - Supplies
+     - VDD and VSS as M9 straps north to south, 1.2 um wide, one pair every
+       6.48 um, as in revision A
+   * - Worst setup slack at SS, worst hold slack at FF
+     - +141.3 ps, +10.1 ps
+   * - Power at the workload
+     - 129.9 mW (125.8 mW in the macros)
+   * - Static IR drop, worst rail, with 3 mW for each 256x32 macro and
+       4 mW for each 128x64 macro
+     - 0.85%, 5.94 mV
+   * - Clock insertion, mean at SS and FF
+     - ``clk`` 308.6 and 176.7 ps, ``hclk`` 223.3 and 135.3 ps
+
+The pins keep revision A's groups, layers and order on every edge, at the
+derivative's own positions (``flow/pin_order_tag4k.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - From, to (um)
+   * - West
+     - ``car_valid`` to ``car_data[255]`` (267)
+     - M4
+     - y 97.596 to 123.132
+   * - West
+     - ``car_data[511:256]`` (256)
+     - M6
+     - y 94.032 to 126.672
+   * - East
+     - ``wr_valid[1:0]`` to ``wr_data[447]`` (555)
+     - M4
+     - y 41.148 to 94.332
+   * - East
+     - ``wr_data[895:448]`` (448)
+     - M6
+     - y 39.120 to 96.336
+   * - North
+     - ``cpl_valid``, ``cpl_ready``, ``cpl_event[63:0]`` (66)
+     - M5
+     - x 108.972 to 121.452
+   * - South
+     - AHB-Lite, ``hclk``, ``hresetn``, scan and ``test_mode`` (182)
+     - M5, M7
+     - as in revision A, x 2.960 to 14.480
+   * - South
+     - ``clk``, ``rst_n``
+     - M5
+     - x 108.300 and 108.684
+
+The tables move in the AHB-Lite map: tag entries at 0x0000 to 0x3FFF,
+windows at 0x4000, counters at 0x4800, control at 0x5000 and status at
+0x5004 (the Nancy-DAM interface, "Deeper tag table"). Software written for
+the released parts must take the derivative's map, because an address of the
+released map can reach another table here: a word written at 0x2000 lands in
+a tag entry.
+
+The ``hclk`` tree reaches registers across 150 um of the south of the die,
+so its insertion is 223 ps at SS against revision A's 79 ps. The block's
+AHB-Lite budgets count from that mean, so add it to ``hclk`` at the pin when
+you budget the bus outside (run 023).
 
 What was not checked
 --------------------
