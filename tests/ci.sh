@@ -45,7 +45,7 @@ layout_steps() {
 layout_steps &
 layout_job=$!
 
-# Function checks in three lanes and the derivative in a fourth, beside the
+# Function checks in three lanes and the derivative in two more, beside the
 # layout, each at pinned jobs
 # A lane's steps run in turn, and every verdict goes to the shared file.
 JOBS=${CI_JOBS:-3}
@@ -105,6 +105,11 @@ derivative_lane() {
     --out build/signoff/ci-tag4k-mutants -j "$JOBS"
   step "derivative: coverage of the patched sources" signoff run signoff/nancy_dam_tag4k.toml --only coverage \
     --out build/signoff/ci-tag4k-coverage -j "$JOBS"
+}
+
+# The derivative's hand mutants, the longest function step, in a lane of
+# their own
+hand_mutant_lane() {
   step "derivative: hand mutants of the changed logic" make tag4k-mutants
 }
 
@@ -118,8 +123,10 @@ eco_lane &
 eco_job=$!
 derivative_lane &
 derivative_job=$!
+hand_mutant_lane &
+hand_mutant_job=$!
 quiet_lane
-wait "$function_job" "$eco_job" "$derivative_job"
+wait "$function_job" "$eco_job" "$derivative_job" "$hand_mutant_job"
 
 # Checks of the placed layouts
 wait "$layout_job"
