@@ -349,10 +349,10 @@ signoff-record: $(SIGNOFF_LAYOUTS)
 	@mkdir -p build/signoff
 	$(call signoff_runs,--record)
 
-# Final DEFs of releases 1.0, 1.1, 1.2, 1.4 and 1.5 against those of runs 010, 012,
-# 019 and 021
+# Final DEFs of releases 1.0, 1.1, 1.2, 1.4, 1.5 and 1.6 against those of runs
+# 010, 012, 019, 021 and 024
 check-releases: $(REVA)/final.def $(REVB)/final.def $(ECO)/reva/final.def $(ECO)/revb/final.def $(GRADE)/final.def \
-  $(BASE)/final.def $(BASE_ECO)/final.def
+  $(BASE)/final.def $(BASE_ECO)/final.def $(TAG4K)/final.def
 	sha256sum --strict -c runs/release-defs.sha256
 
 # The comparison must reject a changed DEF

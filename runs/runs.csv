@@ -34,3 +34,4 @@ run,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold,overflow,drc
 021-release-1.5,2026-12-24,clean-checkout sign-off of all nine configurations; changed base at 909 ps shown (SIGNOFF PASS with --release),2,42129,6631.6,16.0,0,+4.8 FF,0,0
 022-derivative-floorplan,2026-12-24,first synthesis and layout of the derivative to GDS (flow's extraction; no stage added),2,43524,6826.0,130.9,0,+9.0 FF,,0
 023-derivative-signoff,2026-12-24,sign-off of the derivative (SIGNOFF PASS with --record),2,43524,6826.0,141.3,0,+10.1 FF,,0
+024-release-1.6,2026-12-24,clean-checkout sign-off of all ten configurations; derivative shown (SIGNOFF PASS with --release),2,43524,6826.0,141.3,0,+10.1 FF,,0
