@@ -294,6 +294,9 @@ include flow/quiet.mk
 # Release 1.6: the derivative with a deeper tag table
 include flow/tag4k.mk
 
+# Release 1.7: the derivative with its macro clocks gated
+include flow/tag4k_low_power.mk
+
 # Hand-off views of both revisions, from the ECO's layouts
 include flow/views.mk
 
@@ -310,7 +313,7 @@ include flow/views.mk
 # 30 minutes and up to about 20 GB. Every step runs, and the target fails at
 # the end if any failed.
 SIGNOFF_CONFIGS := reva revb reva_eco revb_eco revb_1100mhz revb_base2 revb_base2_1100mhz revb_base2_eco \
-  revb_base2_eco_1100mhz tag4k
+  revb_base2_eco_1100mhz tag4k tag4k_low_power
 SIGNOFF_JOBS := 8
 ROUTED_CHECKS := check-floorplan test-check-floorplan test-check-floorplan-revb compare-pins test-compare-pins \
   scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets clock-report
@@ -330,13 +333,13 @@ define signoff_runs
 endef
 
 SIGNOFF_LAYOUTS := gds gds-revb eco grade-gds grade-design base-gds base-design base-eco quiet-design tag4k-gds \
-  tag4k-source
+  tag4k-source low-power-gds low-power-source
 
 signoff: $(SIGNOFF_LAYOUTS)
 	@mkdir -p build/signoff
 	@status=0; \
 	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks grade-checks base-checks base-eco-checks tag4k-checks \
-	  check-views test-check-views check-releases test-check-releases || status=1; \
+	  low-power-checks check-views test-check-views check-releases test-check-releases || status=1; \
 	$(MAKE) signoff-runs || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; exit 1; fi; \
 	echo "signoff: every configuration and every own check passed"

@@ -8,18 +8,32 @@ set block [ord::get_db_block]
 # Take the macros' clock pins off the clock net
 # The tree builder would give the macros a tree of their own, clocked well
 # before the registers. They are hung on the register tree once it stands.
+# Where a clock gate drives the pin, the gate's clock pin is taken off instead.
 set macro_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    lappend macro_pins [list $iterm [$net getName]]
-    $iterm disconnect
+    if {$macro_clock_gates} {
+      set gate {}
+      foreach driver [$net getITerms] { if {[$driver isOutputSignal]} { set gate [$driver getInst] } }
+      if {$gate eq {} || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+      }
+      set gate_clock [$gate findITerm CLK]
+      lappend macro_pins [list $iterm [[$gate_clock getNet] getName] $gate]
+      lappend macro_gates $gate
+      $gate_clock disconnect
+    } else {
+      lappend macro_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
   }
 }
-puts "macro clock pins taken off: [llength $macro_pins]"
+puts "macro clock pins taken off: [llength $macro_pins], behind [llength $macro_gates] clock gates"
 
 # Buffer the ports
 # scan_en and test_mode are held by case analysis, which buffer_ports skips.
@@ -63,11 +77,12 @@ proc leaf_nets {root_name} {
 # Hang each macro clock pin on the register tree
 # Each pin gets a strong buffer of its own, fed from the net that feeds the
 # nearest leaf buffer. A macro clock pin loads 25 fF, so on a leaf net it
-# would arrive well after the registers there.
+# would arrive well after the registers there. A pin's clock gate is an x1
+# cell, so it hangs there in the buffer's place and drives the buffer.
 set db [ord::get_db]
 set count 0
 foreach entry $macro_pins {
-  lassign $entry iterm root_name
+  lassign $entry iterm root_name gate
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best {}
   set best_distance 1e18
@@ -84,7 +99,26 @@ foreach entry $macro_pins {
   set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] macro_clkbuf_$count]
   set net [odb::dbNet_create $block macro_clknet_$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  if {$gate ne {}} {
+    for {set level 0} {$level < $macro_gate_lift} {incr level} {
+      set upper {}
+      foreach driver [$feed getITerms] {
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          set upper [[[$driver getInst] findITerm A] getNet]
+        }
+      }
+      if {$upper eq {}} break
+      set feed $upper
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    $iterm disconnect
+    [$gate findITerm CLK] connect $feed
+    [$buffer findITerm A] connect $gated_net
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  } else {
+    [$buffer findITerm A] connect $feed
+  }
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
@@ -223,7 +257,9 @@ if {$stage_gate_leaves} {
   set gates {}
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} continue
-    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $carrier_gates} { lappend gates $inst }
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $carrier_gates && $inst ni $macro_gates} {
+      lappend gates $inst
+    }
   }
   set successors [stage_successors $gates]
   set parents [dict create]

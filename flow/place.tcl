@@ -30,6 +30,33 @@ foreach inst [$block getInsts] {
 }
 check_constrained 0
 
+# Hold the fabric clock's registers in the south-west gap
+# The gap runs from the core's south-west corner to the first macro column,
+# less its halo, and up to the top of the macro row.
+if {$hclk_region} {
+  set macro_west [$core xMax]
+  set macro_top [$core yMin]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set macro_west [expr {min($macro_west, [$box xMin])}]
+    set macro_top [expr {max($macro_top, [$box yMax])}]
+  }
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  set region [odb::dbRegion_create $block hclk_registers]
+  odb::dbBox_create $region [$core xMin] [$core yMin] [expr {$macro_west - $halo}] $macro_top
+  set group [odb::dbGroup_create $region hclk_registers]
+  foreach iterm [[$block findNet hclk] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
+      error "hclk reaches [[$iterm getInst] getName] other than at a register's clock pin"
+    }
+    $group addInst [$iterm getInst]
+  }
+  puts [format "hclk registers: %d held in %.2f x %.2f um at the south-west corner" [llength [$group getInsts]] \
+    [expr {($macro_west - $halo - [$core xMin]) / 1000.0}] [expr {($macro_top - [$core yMin]) / 1000.0}]]
+}
+
 # Place globally, timing driven
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -80,8 +80,11 @@ set scan_chains_core 11
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Placement
+# Where hclk_region is 1, the fabric clock's registers are held in the
+# south-west gap.
 set place_density 0.60
 set place_seed 1
+set hclk_region 0
 
 # Clock trees
 # Clock wires are estimated as M5, where the tree is routed, and not with the
@@ -92,6 +95,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_tree_options {}
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+# Where macro_clock_gates is 1, each macro clock pin is driven by a clock gate
+# of its wrapper, and that gate is hung on the tree in place of the pin,
+# macro_gate_lift levels above the net that would feed the pin's buffer.
+set macro_clock_gates 0
+set macro_gate_lift 0
 # Consecutive stages' clock gates share a leaf where this is 1 (the released
 # revisions leave it at 0). A gate is then delayed by pad buffers of about
 # stage_pad_delay ps each at FF, up to stage_pad_limit at a time, until its

@@ -61,59 +61,66 @@ $(TAG4K)/equivalence/report.json: $(TAG4K)/6_place.odb
 tag4k-early: $(TAG4K)/6_place.odb $(TAG4K_SOURCE)/design.json
 	signoff run signoff/nancy_dam_tag4k.toml --early $(TAG4K)/6_place.def --out build/signoff/early-tag4k
 
-# The project's own checks on the derivative
-# The floorplan is held to the derivative's own macro rules and pin order,
-# and the pins to the released revision A's order and layers on every edge.
-TAG4K_CHECK_DEF = $(if $(filter final,$(CHECK_STAGE)),$(TAG4K)/final.def,$(TAG4K)/6_place.def)
-TAG4K_CHECK_CHAINS = $(if $(filter final,$(CHECK_STAGE)),$(TAG4K)/scan_chains_cts.txt,$(TAG4K)/scan_chains.txt)
-TAG4K_CHECK_NETLIST = $(if $(filter final,$(CHECK_STAGE)),$(TAG4K)/final.v,$(TAG4K)/6_place.v)
+# The project's own checks on a part of the derivative's outline:
+# $(call derivative_checks,PREFIX,FOLDER,NETLIST,ENVIRONMENT)
+# The floorplan is held to the derivative's own macro rules and pin order.
+# The targets PREFIX-compare-pins and test-PREFIX-compare-pins are the part's.
+define derivative_checks
+.PHONY: $(1)-checks $(1)-check-floorplan test-$(1)-check-floorplan $(1)-compare-pins test-$(1)-compare-pins \
+  $(1)-scan-sim $(1)-xprop-sim $(1)-check-targets $(1)-clock-report $(1)-hold-classes
 
-.PHONY: tag4k-checks tag4k-check-floorplan test-tag4k-check-floorplan tag4k-compare-pins test-tag4k-compare-pins \
-  tag4k-scan-sim tag4k-xprop-sim tag4k-check-targets tag4k-clock-report tag4k-hold-classes
+$(1)-checks: $(1)-check-floorplan test-$(1)-check-floorplan $(1)-compare-pins test-$(1)-compare-pins \
+  $(1)-scan-sim $(1)-xprop-sim $(1)-check-targets $(1)-clock-report $(1)-hold-classes
+	@echo "$(1)-checks: passed"
 
-tag4k-checks: tag4k-check-floorplan test-tag4k-check-floorplan tag4k-compare-pins test-tag4k-compare-pins \
-  tag4k-scan-sim tag4k-xprop-sim tag4k-check-targets tag4k-clock-report tag4k-hold-classes
-	@echo "tag4k-checks: passed"
-
-tag4k-check-floorplan: $(TAG4K_CHECK_DEF)
-	python3 scripts/check_floorplan.py --revision A --part tag4k --stage $(CHECK_STAGE) --def $(TAG4K_CHECK_DEF) \
-	  --floorplan $(TAG4K)/floorplan.txt --chains $(TAG4K_CHECK_CHAINS) --pin-order flow/pin_order_tag4k.txt
+$(1)-check-floorplan: $$(call check_def,$(2))
+	python3 scripts/check_floorplan.py --revision A --part tag4k --stage $$(CHECK_STAGE) --def $$(call check_def,$(2)) \
+	  --floorplan $(2)/floorplan.txt --chains $$(call check_chains,$(2)) --pin-order flow/pin_order_tag4k.txt
 
 # The derivative's check must reject a tag column of two bank ways
-test-tag4k-check-floorplan: $(TAG4K_CHECK_DEF)
-	bash tests/cases/floorplan_tag4k_ways_mixed/run.sh $(TAG4K_CHECK_DEF) $(TAG4K)/floorplan.txt \
-	  $(TAG4K_CHECK_CHAINS) flow/pin_order_tag4k.txt $(CHECK_STAGE)
+test-$(1)-check-floorplan: $$(call check_def,$(2))
+	bash tests/cases/floorplan_tag4k_ways_mixed/run.sh $$(call check_def,$(2)) $(2)/floorplan.txt \
+	  $$(call check_chains,$(2)) flow/pin_order_tag4k.txt $$(CHECK_STAGE)
 
-tag4k-compare-pins: $(call check_def,$(REVA)) $(TAG4K_CHECK_DEF)
-	python3 scripts/compare_pins.py $(call check_def,$(REVA)) $(TAG4K_CHECK_DEF) --order-only flow/pin_order_tag4k.txt
+$(1)-scan-sim: $$(CELL_MODELS) $$(call check_def,$(2))
+	@mkdir -p $$(CHECKS)/$(1)
+	awk '{ print $$$$1, NF - 1 }' $$(call check_chains,$(2)) > $$(CHECKS)/$(1)/lengths.txt
+	@$$(NETLIST_SIM) scan_shift_tb $$(call check_netlist,$(2)) $$(CHECKS)/$(1)/scan_$$(CHECK_STAGE).log \
+	  "scan shift passed" +lengths=$$(CHECKS)/$(1)/lengths.txt
 
-# The order comparison must reject two pins that change places
-test-tag4k-compare-pins: $(call check_def,$(REVA)) $(TAG4K_CHECK_DEF)
-	bash tests/cases/compare_pins_order_swapped/run.sh $(call check_def,$(REVA)) $(TAG4K_CHECK_DEF) \
-	  flow/pin_order_tag4k.txt
+$(1)-xprop-sim: $$(CELL_MODELS) $(3) $$(call check_def,$(2))
+	@mkdir -p $$(CHECKS)/$(1)
+	@$$(NETLIST_SIM) reset_x_tb $(3) $$(CHECKS)/$(1)/reset_synth.log "reset check passed"
+	@$$(NETLIST_SIM) reset_x_tb $$(call check_netlist,$(2)) $$(CHECKS)/$(1)/reset_$$(CHECK_STAGE).log "reset check passed"
 
-tag4k-scan-sim: $(CELL_MODELS) $(TAG4K_CHECK_DEF)
-	@mkdir -p $(CHECKS)/tag4k
-	awk '{ print $$1, NF - 1 }' $(TAG4K_CHECK_CHAINS) > $(CHECKS)/tag4k/lengths.txt
-	@$(NETLIST_SIM) scan_shift_tb $(TAG4K_CHECK_NETLIST) $(CHECKS)/tag4k/scan_$(CHECK_STAGE).log \
-	  "scan shift passed" +lengths=$(CHECKS)/tag4k/lengths.txt
+$(1)-check-targets: $(3) $(2)/6_place.odb $$(call check_def,$(2))
+	python3 scripts/check_targets.py --revision A --synth $(3) --def $(2)/6_place.def \
+	  --netlist $(2)/6_place.v $$(if $$(filter final,$$(CHECK_STAGE)),--netlist $(2)/final.v)
 
-tag4k-xprop-sim: $(CELL_MODELS) $(TAG4K_NETLIST) $(TAG4K_CHECK_DEF)
-	@$(NETLIST_SIM) reset_x_tb $(TAG4K_NETLIST) $(CHECKS)/tag4k/reset_synth.log "reset check passed"
-	@$(NETLIST_SIM) reset_x_tb $(TAG4K_CHECK_NETLIST) $(CHECKS)/tag4k/reset_$(CHECK_STAGE).log "reset check passed"
-
-tag4k-check-targets: $(TAG4K_NETLIST) $(TAG4K)/6_place.odb $(TAG4K_CHECK_DEF)
-	python3 scripts/check_targets.py --revision A --synth $(TAG4K_NETLIST) --def $(TAG4K)/6_place.def \
-	  --netlist $(TAG4K)/6_place.v $(if $(filter final,$(CHECK_STAGE)),--netlist $(TAG4K)/final.v)
-
-tag4k-clock-report: $(TAG4K)/final.def
-	$(call layout,scripts/clock_report.tcl,$(TAG4K),$(TAG4K_NETLIST),$(TAG4K)/clock_report.log,$(TAG4K_ENVIRONMENT))
-	@cat $(TAG4K)/clock_report.txt
+$(1)-clock-report: $(2)/final.def
+	$$(call layout,scripts/clock_report.tcl,$(2),$(3),$(2)/clock_report.log,$(4))
+	@cat $(2)/clock_report.txt
 
 # Hold buffers by class, and the functional ones by the stages around them
-tag4k-hold-classes: $(TAG4K)/final.def
-	$(call layout,scripts/hold_classes.tcl,$(TAG4K),$(TAG4K_NETLIST),$(TAG4K)/hold_classes.log,$(TAG4K_ENVIRONMENT))
-	@head -8 $(TAG4K)/hold_classes.txt
+$(1)-hold-classes: $(2)/final.def
+	$$(call layout,scripts/hold_classes.tcl,$(2),$(3),$(2)/hold_classes.log,$(4))
+	@head -8 $(2)/hold_classes.txt
+endef
+
+check_netlist = $(if $(filter final,$(CHECK_STAGE)),$(1)/final.v,$(1)/6_place.v)
+
+$(eval $(call derivative_checks,tag4k,$(TAG4K),$(TAG4K_NETLIST),$(TAG4K_ENVIRONMENT)))
+
+# The derivative's pins against the released revision A's order and layers on
+# every edge
+tag4k-compare-pins: $(call check_def,$(REVA)) $(call check_def,$(TAG4K))
+	python3 scripts/compare_pins.py $(call check_def,$(REVA)) $(call check_def,$(TAG4K)) \
+	  --order-only flow/pin_order_tag4k.txt
+
+# The order comparison must reject two pins that change places
+test-tag4k-compare-pins: $(call check_def,$(REVA)) $(call check_def,$(TAG4K))
+	bash tests/cases/compare_pins_order_swapped/run.sh $(call check_def,$(REVA)) $(call check_def,$(TAG4K)) \
+	  flow/pin_order_tag4k.txt
 
 # Worst setup path of each pair of units on placement estimates, and the tag
 # macros' paths into the compare registers
@@ -122,27 +129,33 @@ tag4k-placed-paths: $(TAG4K)/6_place.odb
 	@mkdir -p $(TAG4K)/paths
 	$(call layout,scripts/placed_paths.tcl,$(TAG4K)/paths,$(TAG4K_NETLIST),$(TAG4K)/paths/placed.log,$(TAG4K_ENVIRONMENT) LAYOUT_DIR=$(TAG4K) REPORT=$(TAG4K)/paths/placed.txt)
 
-# Pictures of the routed derivative and its congestion
-TAG4K_PART := derivative with 4,096 tags
-# The band over the tag stacks and the south-west gap beside them, in um
-TAG4K_REGIONS := band 16.32 87.38 139.20 133.38; south-west-gap 2.16 2.16 15.24 86.30
-.PHONY: tag4k-pictures
-tag4k-pictures: build/pictures/tag4k_final.png build/pictures/tag4k_small.png build/pictures/tag4k_congestion.png
+# Pictures of a routed part on the derivative's outline and its congestion:
+# $(call derivative_pictures,NAME,FOLDER,PART_NAME)
+# The congestion map reports the band over the tag stacks and the south-west
+# gap beside them, in um.
+DERIVATIVE_REGIONS := band 16.32 87.38 139.20 133.38; south-west-gap 2.16 2.16 15.24 86.30
 
-build/pictures/tag4k_final.png: $(TAG4K)/final.def $(TAG4K)/floorplan.txt scripts/picture.tcl flow/settings.tcl flow/tag4k.mk
-	@mkdir -p $(@D)
-	DEF=$< FLOORPLAN=$(TAG4K)/floorplan.txt PICTURE=$@ PART_NAME="$(TAG4K_PART)" $(PICTURE) scripts/picture.tcl > $(@D)/picture_tag4k.log 2>&1 \
-	  || (tail -5 $(@D)/picture_tag4k.log; exit 1)
-	@echo "picture: $@"
+define derivative_pictures
+.PHONY: $(1)-pictures
+$(1)-pictures: build/pictures/$(1)_final.png build/pictures/$(1)_small.png build/pictures/$(1)_congestion.png
 
-build/pictures/tag4k_small.png: $(TAG4K)/final.def $(TAG4K)/floorplan.txt scripts/picture.tcl flow/settings.tcl
-	@mkdir -p $(@D)
-	DEF=$< FLOORPLAN=$(TAG4K)/floorplan.txt PICTURE=$@ WIDTH=760 PART_NAME="$(TAG4K_PART)" $(PICTURE) scripts/picture.tcl \
-	  > $(@D)/small_tag4k.log 2>&1 || (tail -5 $(@D)/small_tag4k.log; exit 1)
-	@echo "picture: $@"
+build/pictures/$(1)_final.png: $(2)/final.def $(2)/floorplan.txt scripts/picture.tcl flow/settings.tcl flow/tag4k.mk
+	@mkdir -p $$(@D)
+	DEF=$$< FLOORPLAN=$(2)/floorplan.txt PICTURE=$$@ PART_NAME="$(3)" $$(PICTURE) scripts/picture.tcl > $$(@D)/picture_$(1).log 2>&1 \
+	  || (tail -5 $$(@D)/picture_$(1).log; exit 1)
+	@echo "picture: $$@"
 
-build/pictures/tag4k_congestion.png: $(TAG4K)/final.def scripts/congestion.tcl flow/settings.tcl flow/tag4k.mk
-	@mkdir -p $(@D)
-	DEF=$< PICTURE=$@ PART_NAME="$(TAG4K_PART)" CONGESTION_REGIONS="$(TAG4K_REGIONS)" $(PICTURE) scripts/congestion.tcl > $(@D)/congestion_tag4k.log 2>&1 \
-	  || (tail -5 $(@D)/congestion_tag4k.log; exit 1)
-	@grep "^Outside\|^Region" $(@D)/congestion_tag4k.log
+build/pictures/$(1)_small.png: $(2)/final.def $(2)/floorplan.txt scripts/picture.tcl flow/settings.tcl
+	@mkdir -p $$(@D)
+	DEF=$$< FLOORPLAN=$(2)/floorplan.txt PICTURE=$$@ WIDTH=760 PART_NAME="$(3)" $$(PICTURE) scripts/picture.tcl \
+	  > $$(@D)/small_$(1).log 2>&1 || (tail -5 $$(@D)/small_$(1).log; exit 1)
+	@echo "picture: $$@"
+
+build/pictures/$(1)_congestion.png: $(2)/final.def scripts/congestion.tcl flow/settings.tcl flow/tag4k.mk
+	@mkdir -p $$(@D)
+	DEF=$$< PICTURE=$$@ PART_NAME="$(3)" CONGESTION_REGIONS="$$(DERIVATIVE_REGIONS)" $$(PICTURE) scripts/congestion.tcl \
+	  > $$(@D)/congestion_$(1).log 2>&1 || (tail -5 $$(@D)/congestion_$(1).log; exit 1)
+	@grep "^Outside\|^Region" $$(@D)/congestion_$(1).log
+endef
+
+$(eval $(call derivative_pictures,tag4k,$(TAG4K),derivative with 4$$(comma)096 tags))

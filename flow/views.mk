@@ -15,10 +15,10 @@ VIEWS_SOURCE_REVB ?= build/eco/revb
 .PHONY: views views-reva views-revb views-revb_1100mhz views-revb_base2 views-revb_base2_1100mhz check-views \
   check-views-reva check-views-revb check-views-revb_1100mhz check-views-revb_base2 check-views-revb_base2_1100mhz \
   views-revb_base2_eco views-revb_base2_eco_1100mhz check-views-revb_base2_eco check-views-revb_base2_eco_1100mhz \
-  test-check-views test-check-views-cap views-tag4k check-views-tag4k
+  test-check-views test-check-views-cap views-tag4k check-views-tag4k views-tag4k_low_power check-views-tag4k_low_power
 
 views: views-reva views-revb views-revb_1100mhz views-revb_base2 views-revb_base2_1100mhz views-revb_base2_eco \
-  views-revb_base2_eco_1100mhz views-tag4k
+  views-revb_base2_eco_1100mhz views-tag4k views-tag4k_low_power
 
 # Views of one revision: $(call revision_views,REVISION,FOLDER,SOURCE[,ENVIRONMENT])
 # The views are made from the routed database in SOURCE. ENVIRONMENT gives a
@@ -76,8 +76,12 @@ $(eval $(call revision_views,revb_base2_eco_1100mhz,$(VIEWS)/revb_base2_eco_1100
 # The derivative with a deeper tag table
 $(eval $(call revision_views,tag4k,$(VIEWS)/tag4k,$(TAG4K),$(TAG4K_ENVIRONMENT)))
 
+# The low-power derivative
+$(eval $(call revision_views,tag4k_low_power,$(VIEWS)/tag4k_low_power,$(LOW_POWER),$(LOW_POWER_ENVIRONMENT)))
+
 check-views: check-views-reva check-views-revb check-views-revb_1100mhz check-views-revb_base2 \
-  check-views-revb_base2_1100mhz check-views-revb_base2_eco check-views-revb_base2_eco_1100mhz check-views-tag4k
+  check-views-revb_base2_1100mhz check-views-revb_base2_eco check-views-revb_base2_eco_1100mhz check-views-tag4k \
+  check-views-tag4k_low_power
 
 # The view check must reject a moved LEF pin, a dropped Liberty pin and an
 # input pin without a capacitance

@@ -4,6 +4,7 @@ set -euo pipefail
 
 reference_def=$1
 candidate_def=$2
+shift 2
 work=build/tests/compare_pins_moved
 mkdir -p "$work"
 
@@ -25,7 +26,7 @@ fi
 
 # Expect the comparison to fail on that pin
 echo "running the pin comparison on the damaged DEF"
-if python3 scripts/compare_pins.py "$reference_def" "$work/moved_pin.def" > "$work/compare.log" 2>&1; then
+if python3 scripts/compare_pins.py "$reference_def" "$work/moved_pin.def" "$@" > "$work/compare.log" 2>&1; then
   cat "$work/compare.log"
   echo "FAIL: the comparison passed a moved pin"
   exit 1
