@@ -31,16 +31,19 @@ foreach inst [$block getInsts] {
 check_constrained 0
 
 # Hold the fabric clock's registers in the south-west gap
-# The gap runs from the core's south-west corner to the first macro column,
-# less its halo, and up to the top of the macro row.
+# The region runs from the core's south-west corner to the first macro
+# column, less its halo, and up to the top of that column's lower macro, as
+# high as revision A's gap. Spread over the whole column, the registers
+# needed one more tree level.
 if {$hclk_region} {
   set macro_west [$core xMax]
-  set macro_top [$core yMin]
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set macro_west [expr {min($macro_west, [$box xMin])}]
-    set macro_top [expr {max($macro_top, [$box yMax])}]
+    if {[[$inst getMaster] isBlock]} { set macro_west [expr {min($macro_west, [[$inst getBBox] xMin])}] }
+  }
+  set macro_top [$core yMax]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getBBox] xMin] != $macro_west} continue
+    set macro_top [expr {min($macro_top, [[$inst getBBox] yMax])}]
   }
   set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
   set region [odb::dbRegion_create $block hclk_registers]
@@ -79,6 +82,15 @@ detailed_placement
 # check refuses fixed cells under a hard blockage. No cell moves after this.
 foreach blockage [$block getBlockages] { $blockage setSoft }
 check_placement
+
+# Open the gap to the clock trees
+# The legalizer keeps every cell outside a group out of its region, so the
+# region is dropped once the registers are placed. The trees' buffers can
+# then stand beside the registers that they clock.
+if {$hclk_region} {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # Report
 estimate_parasitics -placement
