@@ -23,12 +23,14 @@ low-power-bench: $(LOW_POWER_SOURCE)/design.json
 	BUILD_DIR=$(CURDIR)/$(LOW_POWER)/bench bash $(LOW_POWER_SOURCE)/tests/run_bench.sh
 
 # Hand mutants of the clock gates and their enables, one list a file
+# Each list has a target of its own, so that make -j runs lists side by side.
 LOW_POWER_MUTANTS := $(sort $(wildcard tests/eco/tag4k_low_power_*.mutants))
-.PHONY: low-power-mutants
-low-power-mutants: $(LOW_POWER_SOURCE)/design.json
-	@status=0; for list in $(LOW_POWER_MUTANTS); do \
-	  bash tests/eco/run_mutants.sh $(LOW_POWER_SOURCE) $(LOW_POWER)/mutants/$$(basename $$list .mutants) $$list \
-	    || status=1; done; exit $$status
+LOW_POWER_MUTANT_TARGETS := $(patsubst tests/eco/tag4k_low_power_%.mutants,low-power-mutants-%,$(LOW_POWER_MUTANTS))
+.PHONY: low-power-mutants $(LOW_POWER_MUTANT_TARGETS)
+low-power-mutants: $(LOW_POWER_MUTANT_TARGETS)
+
+$(LOW_POWER_MUTANT_TARGETS): low-power-mutants-%: $(LOW_POWER_SOURCE)/design.json
+	bash tests/eco/run_mutants.sh $(LOW_POWER_SOURCE) $(LOW_POWER)/mutants/$* tests/eco/tag4k_low_power_$*.mutants
 
 # The derivative's sources with only the measuring window's bench patch, so
 # that the derivative's own layout can be measured in that window

@@ -45,8 +45,8 @@ layout_steps() {
 layout_steps &
 layout_job=$!
 
-# Function checks in three lanes and the derivative in two more, beside the
-# layout, each at pinned jobs
+# Function checks in three lanes, the derivative in two more and the
+# low-power derivative in one, beside the layout, each at pinned jobs
 # A lane's steps run in turn, and every verdict goes to the shared file.
 JOBS=${CI_JOBS:-3}
 export JOBS
@@ -95,6 +95,12 @@ quiet_lane() {
 # placement and then its sources
 derivative_lane() {
   step "derivative: synthesis and placement" make tag4k-place
+  step "low-power derivative: synthesis and placement" make low-power-place
+  step "low-power derivative: equivalence of the placed netlist" make low-power-equivalence
+  step "low-power derivative: early sign-off" make low-power-early
+  step "low-power derivative: floorplan check" make low-power-check-floorplan
+  step "low-power derivative: pins against the derivative's placement" python3 scripts/compare_pins.py \
+    build/tag4k/6_place.def build/tag4k_low_power/6_place.def --same-outline --pin-order flow/pin_order_tag4k.txt
   step "derivative: equivalence of the placed netlist" make tag4k-equivalence
   step "derivative: early sign-off" make tag4k-early
   step "derivative: floorplan check" make tag4k-check-floorplan
@@ -113,9 +119,21 @@ hand_mutant_lane() {
   step "derivative: hand mutants of the changed logic" make tag4k-mutants
 }
 
+# Release 1.7: the low-power derivative's sources and its hand mutants
+low_power_lane() {
+  step "low-power derivative: bench of the patched sources" signoff run signoff/nancy_dam_tag4k_low_power.toml \
+    --only lock,design,bench --out build/signoff/ci-low-power-bench -j "$JOBS"
+  step "low-power derivative: mutants of the patched sources" signoff run signoff/nancy_dam_tag4k_low_power.toml \
+    --only mutants --out build/signoff/ci-low-power-mutants -j "$JOBS"
+  step "low-power derivative: coverage of the patched sources" signoff run signoff/nancy_dam_tag4k_low_power.toml \
+    --only coverage --out build/signoff/ci-low-power-coverage -j "$JOBS"
+  step "low-power derivative: hand mutants of the clock gates" make -j 2 low-power-mutants
+}
+
 # The patched copies first, which the lanes share
 step "quiet window: patched sources" make quiet-source
 step "derivative: patched sources" make tag4k-source
+step "low-power derivative: patched sources" make low-power-source
 
 function_lane &
 function_job=$!
@@ -125,8 +143,10 @@ derivative_lane &
 derivative_job=$!
 hand_mutant_lane &
 hand_mutant_job=$!
+low_power_lane &
+low_power_job=$!
 quiet_lane
-wait "$function_job" "$eco_job" "$derivative_job" "$hand_mutant_job"
+wait "$function_job" "$eco_job" "$derivative_job" "$hand_mutant_job" "$low_power_job"
 
 # Checks of the placed layouts
 wait "$layout_job"
