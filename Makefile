@@ -304,9 +304,9 @@ include flow/views.mk
 # every configuration
 # This comes after the includes, whose folders its rules name.
 # Every stage is rebuilt from content stamps, so a clean checkout runs the
-# whole flow, the ECO, the speed grade, the base, its change and the
-# derivative. Every configuration is
-# judged at the release bars against the recorded figures, which make
+# whole flow, the ECO, the speed grade, the base, its change, the derivative
+# and the low-power derivative. Every configuration is judged at the release
+# bars against the recorded figures, which make
 # signoff-record writes after a change. The configurations run one at a time,
 # because a mutant whose proof runs beside another run's mutants can time out
 # undecided, and an undecided mutant counts as a survivor. One run takes 15 to
@@ -339,7 +339,8 @@ signoff: $(SIGNOFF_LAYOUTS)
 	@mkdir -p build/signoff
 	@status=0; \
 	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks grade-checks base-checks base-eco-checks tag4k-checks \
-	  low-power-checks check-views test-check-views check-releases test-check-releases || status=1; \
+	  low-power-checks low-power-routed-paths check-views test-check-views check-releases test-check-releases \
+	  || status=1; \
 	$(MAKE) signoff-runs || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAILED, see the lines above"; exit 1; fi; \
 	echo "signoff: every configuration and every own check passed"

@@ -99,3 +99,10 @@ test-low-power-compare-pins: $(TAG4K)/final.def $(call check_def,$(LOW_POWER))
 
 # Pictures of the routed level and its congestion
 $(eval $(call derivative_pictures,tag4k_low_power,$(LOW_POWER),low-power derivative))
+
+# The tag read path, the macro clock gates' enables and hold at the macro
+# inputs on the routed level
+.PHONY: low-power-routed-paths
+low-power-routed-paths: $(LOW_POWER)/final.def
+	$(call layout,scripts/routed_paths.tcl,$(LOW_POWER),$(LOW_POWER_NETLIST),$(LOW_POWER)/routed_paths.log,$(LOW_POWER_ENVIRONMENT) REPORT=$(LOW_POWER)/routed_paths.txt)
+	@cat $(LOW_POWER)/routed_paths.txt

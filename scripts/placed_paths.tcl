@@ -26,25 +26,11 @@ foreach path $tag_paths {
 
 # Report the enables of the macros' clock gates
 # Each is checked against the clock at its gate, by macro and clock pin.
-set gate_enables [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} continue
-    set kind "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
-    dict lappend gate_enables $kind [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/ENA]
-  }
-}
-if {[dict size $gate_enables]} { puts $out "\nmacro clock gate enables, worst of each macro clock pin" }
-dict for {kind pins} $gate_enables {
-  set paths [find_timing_paths -path_delay max -to $pins -group_path_count [llength $pins] -endpoint_path_count 1]
-  set worst {}
-  foreach path $paths { if {$worst eq {} || [get_property $path slack] < [get_property $worst slack]} { set worst $path } }
-  if {$worst eq {}} { error "no path to the clock gates of $kind" }
-  puts $out [format "%-28s %2d gates, worst %.1f ps from %s" $kind [llength $pins] [get_property $worst slack] \
-    [get_full_name [get_property $worst startpoint]]]
-}
+source scripts/macro_gates.tcl
+set gate_enables [macro_gate_enables]
 if {[dict size $gate_enables]} {
+  puts $out "\nmacro clock gate enables, worst of each macro clock pin"
+  report_gate_enables $gate_enables $out
   report_checks -path_delay max -to [concat {*}[dict values $gate_enables]] -group_path_count 4 \
     -format full_clock_expanded > $::env(REPORT).gate_paths
 }
