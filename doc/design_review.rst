@@ -329,3 +329,49 @@ it. Figures come from the runs named in runs/.
        bank way, R0 and MY, order of use, no strip.
      - the floorplan check in CI on the placed derivative, and
        ``tests/cases/floorplan_tag4k_ways_mixed``
+   * - N5
+     - In a traffic cycle the derivative reads 4 of its 8 tag macros in each
+       bank, but every macro clock pin draws 1.345 pJ on each edge in the
+       kit's Liberty, enabled or not: 21.6 mW of the derivative's 148.9 mW
+       in the measuring window (run 025) go to tag macros that no cycle
+       reads.
+     - high
+     - A drop-in level (``nancy_dam_tag4k_low_power``) with a clock gate in
+       each macro wrapper on its access, as patches after the derivative's,
+       and power judged in the measuring window at most 128 mW.
+     - runs 025 to 027; the power goal of the level's sign-off; the gated
+       wrapper unit test; the level's hand mutants
+   * - R26
+     - The sign-off averaged power over the whole workload run, in which
+       the table load takes about 96% of the time: a gated level and one
+       that enables both halves of every pair would both read about 72 mW
+       and pass a 114 mW limit, and the derivative's 129.9 mW and revision
+       A's 90.0 mW came from unlike runs.
+     - high
+     - The level's bench patch marks the workload's 1,000-cycle measuring
+       window with two FIGURE lines, which the limits name as the power
+       window. The derivative was measured in that window too (148.9 mW),
+       and the limit of 128 mW is missed by an ungated or half-gated level.
+     - the power goal of the level's sign-off; run 025
+   * - R27
+     - An ``ICGx1`` at a 25 fF macro clock pin gives about 185 ps and a 365
+       ps slew at SS, and one gate on both ports of a register file loads 50
+       fF against 46 fF; the clock tree stage stops with "no leaf" once a
+       gate drives the pin; and in the buffer's place the gate moves the pin
+       about 140 ps later.
+     - high
+     - One gate per clock pin, driving the pin's own buffer, hung by the
+       clock tree stage as a setting of this level only; from the placed
+       paths it hangs one level above the buffer's place, so the pin keeps
+       its insertion (run 026).
+     - the clock tree stage's log and the clock report of the level; setup,
+       hold and clock slew at sign-off (run 027)
+   * - R28
+     - The counter write enable ``p_leave && p_valid[b]`` depends on the
+       ``wr_ready`` input, already on the worst path, and as a gate enable
+       it would lose about 105 ps, about -30 ps at placement.
+     - low
+     - The ``wclk`` gate opens on the registered ``p_valid[b]`` and
+       ``wen_in`` keeps the full term.
+     - the placed paths of the gate enables (798.8 ps on the write gates,
+       run 026); five hand mutants of the write gate's enable

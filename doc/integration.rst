@@ -7,8 +7,8 @@ placement on an outline 53 rows lower, because the completion-event engine
 north of it takes the top 12% of the height in the next stepping. Release 1.2
 adds a 1.1 GHz part for revision B's slot, release 1.4 one base of
 revision B for both speed grades of the next stepping, and release 1.6 a
-derivative with a deeper tag table on an outline of its own, each with a
-section of its own. This page tells you what you need to place these blocks
+derivative with a deeper tag table on an outline of its own, and release 1.7
+a low-power drop-in for that derivative, each with a section of its own. This page tells you what you need to place these blocks
 in the chip: the outline,
 the pins, the supplies, the clocks and the budgets that the block's timing
 assumes of you. The ports themselves are specified in the Nancy-DAM
@@ -541,6 +541,48 @@ The ``hclk`` tree reaches registers across 150 um of the south of the die,
 so its insertion is 223 ps at SS against revision A's 79 ps. The block's
 AHB-Lite budgets count from that mean, so add it to ``hclk`` at the pin when
 you budget the bus outside (run 023).
+
+The low-power derivative
+------------------------
+
+Release 1.7 adds a drop-in for the derivative: the low-power derivative
+(level ``nancy_dam_tag4k_low_power``, ``build/tag4k_low_power``). Inside the
+macro wrappers each macro clock is gated by its access; nothing else
+changes that you can see. Its outline, pins and pin order, macro places,
+supplies, ports, address map, clocks, resets, scan chains and budgets are
+the derivative's, and the pin comparison against the derivative shows no
+change on any edge. ``make views`` builds its views into
+``build/views/tag4k_low_power``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (runs 025 and 027)
+     - Derivative
+     - Low-power derivative
+   * - Power in the workload's measuring window (1,000 cycles at two
+       submessages a cycle)
+     - 148.9 mW
+     - 124.8 mW (103.0 mW in the macros)
+   * - Power over the whole workload run, mostly the table load
+     - 129.9 mW
+     - not measured
+   * - Worst setup slack at SS, worst hold slack at FF
+     - +141.3 ps, +10.1 ps
+     - +128.1 ps, +2.9 ps
+   * - Static IR drop, worst rail, every macro at the specification's figure
+     - 0.85%, 5.94 mV
+     - 0.76%, 5.31 mV
+   * - Clock insertion, mean at SS (sign-off)
+     - ``clk`` 308.6 ps, ``hclk`` 223.3 ps
+     - ``clk`` 316.2 ps, ``hclk`` 88.6 ps
+
+Its ``hclk`` registers stand in the south-west gap beside the AHB-Lite
+pins, so the ``hclk`` insertion that you add to the bus budgets is 89 ps at
+SS, about revision A's, and not the derivative's 223 ps. Use the power
+figure in the window for the supply and thermal budget of sustained traffic;
+both power figures rest on the macros' Liberty and the specification's
+figures, so they are estimates.
 
 What was not checked
 --------------------

@@ -474,9 +474,15 @@ and a 64-bit access at 0x2000 ends with ERROR, as at any tag address.
    * - Derivative (``nancy_dam_tag4k``)
      - 4 ways x 1,024 sets
      - derivative
+   * - Low-power derivative (``nancy_dam_tag4k_low_power``)
+     - 4 ways x 1,024 sets
+     - derivative
 
 The derivative has release 1.5's function, so window entry bits 54 and 55
-act as described below.
+act as described below. The low-power derivative differs from the derivative
+only inside the macro wrappers, where each macro clock is gated by its
+access. Nothing on this page changes for it: ports, address map, ordering,
+latency and throughput are the derivative's.
 
 .. list-table:: Window entry
    :header-rows: 1

@@ -1497,3 +1497,136 @@ The rest of the flow is revision A's: 12 scan chains stitched by location, 11
 on ``clk`` and one on ``hclk``, clock trees with the gates of consecutive
 stages on shared leaves (the speed grade's and the base's method), routing on
 M2 to M7 with M1 for pin access, fill and GDS.
+
+Low-power derivative (release 1.7)
+----------------------------------
+
+The low-power derivative (sign-off level ``nancy_dam_tag4k_low_power``) is a
+drop-in for the derivative: the same function, ports, pins, outline, macros
+and limits, with every macro clock pin gated by its access and a power goal
+of at most 128 mW in the workload's measuring window. Its sources are a
+fourth patch set, ``eco/tag4k_low_power``, applied after the derivative's,
+so that releases 1.0 to 1.6 keep rebuilding byte for byte.
+
+Power measurement
+~~~~~~~~~~~~~~~~~
+
+A macro clock pin of the kit's Liberty draws 1.345 pJ on each edge, enabled
+or not, so each of the 22 clock pins costs 2.69 mW at 1.0 GHz whatever the
+access. The sign-off adds the specification's figure for each macro (3 mW
+for a 256x32, 4 mW for a 128x64, 64 mW in all) on top of that Liberty power.
+
+The sign-off averages power over the whole workload run unless a window is
+set. In the derivative's run the load of 4,096 tag entries over AHB-Lite
+takes about 96% of the time, so its 129.9 mW (run 023) mostly shows an idle
+core. The level's bench patch therefore prints the ends of the workload's
+1,000-cycle measuring window, the one that gives ``submessages_per_kcycle``,
+as the figures ``workload_window_start_ns`` and ``workload_window_end_ns``,
+and the limits judge power between them. The patch changes no traffic,
+check, run or seed. The derivative's layout was measured in the same window
+(run 025):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - Derivative, whole run (run 023)
+     - Derivative, window (run 025)
+     - Estimate before run 025
+   * - Macros, specification's figure
+     - 64.0
+     - 64.0
+     - 64.0
+   * - Macros, Liberty clock pins
+     - 59.2
+     - 59.3
+     - 59.2
+   * - Macros, leakage and outputs
+     - 2.6
+     - 3.0
+     - 2.3
+   * - Cells (clock, registers, logic)
+     - 4.1
+     - 22.5
+     - about 15
+   * - Total
+     - 129.9
+     - 148.9
+     - about 141
+
+Budget
+~~~~~~
+
+In a traffic cycle only the four tag macros of the selected half of each
+bank are read. Gating the eight others saves 8 x 2.70 = 21.6 mW, a figure
+fixed by the Liberty, so the derivative's 148.9 mW becomes about 127.3 mW
+before the gates' own cost. The cells' share is the uncertain part and is
+common to both figures, and the limit of 128 mW is missed by an ungated or
+half-gated level for any cell share above about 12 mW. The window and
+counter macros are read in nearly every cycle of the workload, so their
+gates save only where a cycle skips them (1.7 mW on the register files,
+nothing on the window macros).
+
+Clock gates
+~~~~~~~~~~~
+
+Each macro clock pin has a ``clock_gate`` (``ICGx1``) in its wrapper, with
+``scan_en`` on its test enable as every other gate of the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pin
+     - Gate enable
+   * - tag macro ``clk``
+     - the wrapper's ``ce``
+   * - window macro ``clk``
+     - the wrapper's ``ce``
+   * - register file ``rclk``
+     - ``ren``
+   * - register file ``wclk``
+     - ``write_clock_enable``, the registered ``p_valid[b]``
+
+Every enable comes from registers. The register file's write enable is
+``p_leave && p_valid[b]``, and ``p_leave`` depends on the ``wr_ready``
+input, on the design's worst path, so the write gate opens on
+``p_valid[b]`` alone and ``wen_in`` keeps the full term. ``p_valid`` is high
+in every traffic cycle, so this costs no power at the workload. The
+wrapper's ``read_q`` and hold register stay on the ungated clock. A gated
+macro keeps its output over idle cycles but still leaves it undefined after
+a write, so the hold register stays. In ``shift`` the gates pass the clock,
+and the macros are clocked as in the derivative.
+
+The gate is an x1 cell and is kept out of repair, so it drives the per-pin
+``BUFx12`` that the clock tree stage already places (gate, buffer, pin), and
+the stage hangs the gate where that buffer would hang, as a setting of this
+level only (``macro_clock_gates``). Gate and buffer take about 34 + 44 ps at
+SS. Hung in the buffer's place, the gate would move the pin about 34 ps
+later. Hung one tree level higher, the pin keeps its insertion and the
+enable must settle about 105 ps earlier. The placed paths decided (run 026):
+the enables had at least 238 ps of setup slack on placement estimates and
+the tag read into TAGCMP 106 ps, so the gates hang one level higher
+(``macro_gate_lift`` of 1) and the tag read keeps its margin.
+
+The ``hclk`` registers are held by a placement region in the south-west gap,
+from the core's corner to the first macro column and up to the top of that
+column's lower macro, as high as revision A's gap. The region is dropped
+once placement ends, because the legalizer keeps every other cell out of a
+region, and the trees' buffers must stand beside their registers.
+
+Build
+~~~~~
+
+``make low-power-gds`` builds the level into ``build/tag4k_low_power`` on the
+derivative's rows and sites, ``make low-power-checks`` runs its own checks
+(the derivative's set, with the pin comparison against the derivative on all
+four edges), ``make views`` writes its views into
+``build/views/tag4k_low_power``, and
+``signoff/nancy_dam_tag4k_low_power.toml`` signs it off. ``make
+tag4k-window-power`` measures the derivative in the level's window. The hand
+mutants of the gates (``make low-power-mutants``) are 16: each gate stuck
+closed, a write or a read that does not open its gate, the enable of the
+other half of a tag pair, and write gate enables that miss a write. An enable
+stuck high or both halves of a pair enabled change only power. The power
+goal sees those on the tag macros (about +21.6 mW), but not those on the
+window macros or the register files, which are read in nearly every cycle.

@@ -149,3 +149,20 @@ nancy_dam_tag4k,setup_slack_ns,0.141316
 nancy_dam_tag4k,synth_cells,34610
 nancy_dam_tag4k,timed_endpoints,46917
 nancy_dam_tag4k,wire_length_um,538415
+nancy_dam_tag4k_low_power,bench_latency_max_cycles,8
+nancy_dam_tag4k_low_power,bench_submessages_per_kcycle,2000
+nancy_dam_tag4k_low_power,bench_workload_window_end_ns,94747
+nancy_dam_tag4k_low_power,bench_workload_window_start_ns,93747
+nancy_dam_tag4k_low_power,cell_area_um2,6771.4
+nancy_dam_tag4k_low_power,core_area_um2,29668.6
+nancy_dam_tag4k_low_power,die_area_um2,31230.9
+nancy_dam_tag4k_low_power,excepted_endpoints,680
+nancy_dam_tag4k_low_power,exceptions,16
+nancy_dam_tag4k_low_power,hold_slack_ns,0.002891
+nancy_dam_tag4k_low_power,max_delays_ns,1.8
+nancy_dam_tag4k_low_power,period_ns,1
+nancy_dam_tag4k_low_power,power_mw,124.85
+nancy_dam_tag4k_low_power,setup_slack_ns,0.12806
+nancy_dam_tag4k_low_power,synth_cells,34692
+nancy_dam_tag4k_low_power,timed_endpoints,46961
+nancy_dam_tag4k_low_power,wire_length_um,540317
