@@ -114,6 +114,18 @@ read or a write; the window macros are read in every cycle and save
 nothing. The 22 new clock gates draw about 0.03 mW. The cells draw 0.7 mW
 less, mainly in the logic, from the new placement.
 
+Clock report (``make low-power-clock-report``, flow's extraction), against
+the derivative's of run 023::
+
+    clock corner sinks      count   min (ps)  mean (ps)   max (ps) skew (ps)
+    clk   slow   registers  10411      285.9      313.3      381.4      95.5   (derivative 308.6 mean, 104.4 skew)
+    clk   slow   macros        20      314.2      324.1      339.6      25.4   (319.7, 54.4)
+    hclk  slow   registers    196       86.1       87.4       88.4       2.2   (223.3, 2.7)
+    hclk  fast   registers    196       48.1       49.4       50.4       2.3   (135.3, 1.8)
+
+The routed cells are 87.2% LVT, 9.1% SLVT and 3.7% RVT (clock gates, delay
+cells and hold buffers), against 10.4% SLVT in the derivative.
+
 Closure by class
 ----------------
 
