@@ -353,10 +353,10 @@ signoff-record: $(SIGNOFF_LAYOUTS)
 	@mkdir -p build/signoff
 	$(call signoff_runs,--record)
 
-# Final DEFs of releases 1.0, 1.1, 1.2, 1.4, 1.5 and 1.6 against those of runs
-# 010, 012, 019, 021 and 024
+# Final DEFs of releases 1.0, 1.1, 1.2, 1.4, 1.5, 1.6 and 1.7 against those of
+# runs 010, 012, 019, 021, 024 and 028
 check-releases: $(REVA)/final.def $(REVB)/final.def $(ECO)/reva/final.def $(ECO)/revb/final.def $(GRADE)/final.def \
-  $(BASE)/final.def $(BASE_ECO)/final.def $(TAG4K)/final.def
+  $(BASE)/final.def $(BASE_ECO)/final.def $(TAG4K)/final.def $(LOW_POWER)/final.def
 	sha256sum --strict -c runs/release-defs.sha256
 
 # The comparison must reject a changed DEF

@@ -46,6 +46,16 @@ read (106.4 ps, against 95.0 ps in the derivative's run 022) would lose 34
 ps in the lower one, so the gates hang one level higher. The counter write
 gate, on the registered ``p_valid``, has 798.8 ps.
 
+Power at placement
+------------------
+
+The placed netlist was not measured in the power window. The estimate of
+run 025 (about 127.3 mW, under the limit of 128 mW) and the placed timing
+(+55.9 to +87.7 ps on the placements of this run, no failing endpoint)
+stood in for that judgement. Each layout was routed to GDS, which took about
+1.5 minutes, and the first one on the derivative's outline was measured
+there with ``--only power``: 124.8 mW in the window.
+
 The ``hclk`` region
 -------------------
 

@@ -38,3 +38,4 @@ run,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold,overflow,drc
 025-low-power-window,2026-12-24,power of release 1.6's derivative layout in the workload's measuring window (148.9 mW),2,43524,6826.0,141.3,0,+10.1 FF,,0
 026-low-power-placement,2026-12-24,first layouts of the low-power derivative to GDS (flow's extraction; hclk region and clock gate hanging decided),2,43096,6771.4,124.3,0,+1.3 FF,,0
 027-low-power-signoff,2026-12-24,sign-off of the low-power derivative (SIGNOFF PASS with --record; 124.8 mW in the window),2,43096,6771.4,128.1,0,+2.9 FF,,0
+028-release-1.7,2026-12-24,clean-checkout sign-off of all eleven configurations; low-power derivative shown (SIGNOFF PASS with --release),2,43096,6771.4,128.1,0,+2.9 FF,,0
