@@ -28,10 +28,12 @@ include tools/tools.mk
 # Content stamps
 # A stamp is rewritten only when the sums of its inputs change, so a stage runs
 # again on new content, never on a new date or a moved build folder alone.
+# Each make writes its own temporary file and renames it into place, because
+# CI runs several makes at once that stamp the same shared stages.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv -f $@.new.$$PPID $@; fi
 endef
 
 # Synthesis

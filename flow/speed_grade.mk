@@ -29,8 +29,8 @@ grade-gds: $(GRADE)/final.gds
 # when it changes and not on other settings.
 $(GRADE)/period.txt: FORCE
 	@mkdir -p $(@D)
-	@echo $(GRADE_PERIOD_PS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo $(GRADE_PERIOD_PS) > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv -f $@.new.$$PPID $@; fi
 
 $(GRADE_SYNTH)/inputs.sum: $(ECO_RTL) tools/synth.tcl $(FUNC_SDC) $(GRADE)/period.txt FORCE
 	$(stamp)
