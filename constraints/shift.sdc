@@ -18,8 +18,8 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# The tester holds both resets inactive while it shifts, because with
-# test_mode high a reset pulse would clear the registers of the chains.
+# The tester holds both resets inactive while it shifts, so no reset path is
+# timed in shift.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports hresetn]
 

@@ -67,8 +67,11 @@ module ahb_slave
   logic [31:0] control_word;
   logic [31:0] status_word;
   logic        phase_ready;
+  logic        own_phase_q;
   logic        address_taken;
   logic        issue;
+  logic [1:0]  reset_wait_q;
+  logic        reset_refused;
 
   // Synchronize the handshake and the status levels
   sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b1)) u_ack_sync (
@@ -85,18 +88,19 @@ module ahb_slave
     .q    (busy_sync)
   );
 
-  // The core reset synchronizer resets to 0 so that a fabric reset does not
-  // set the sticky status bit by itself.
-  sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b0)) u_core_reset_sync (
+  // The core's state crosses without the fabric reset, which leaves that
+  // state alone, so a status read in the first cycle after a fabric reset
+  // already shows it.
+  sync_2ff #(.WIDTH(1)) u_core_reset_sync (
     .clk  (hclk),
-    .reset(reset),
+    .reset(1'b0),
     .d    (core_reset_async),
     .q    (core_reset_sync)
   );
 
-  sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b0)) u_core_idle_sync (
+  sync_2ff #(.WIDTH(1)) u_core_idle_sync (
     .clk  (hclk),
-    .reset(reset),
+    .reset(1'b0),
     .d    (core_idle_async),
     .q    (core_idle_sync)
   );
@@ -104,9 +108,9 @@ module ahb_slave
   // Each Gray bit is synchronized on its own, which is safe only while the
   // skew across the bus stays below one clk period. The count can step every
   // clk cycle, so the constraints must bound that skew.
-  sync_2ff #(.WIDTH(16), .RESET_VALUE(16'd0)) u_drop_sync (
+  sync_2ff #(.WIDTH(16)) u_drop_sync (
     .clk  (hclk),
-    .reset(reset),
+    .reset(1'b0),
     .d    (drop_count_gray_async),
     .q    (drop_gray_sync)
   );
@@ -151,6 +155,14 @@ module ahb_slave
       table_half = 2'b11;
   end
 
+  // Record whose data phase opens at each edge. This runs through a fabric
+  // reset too, because only it tells the release phase whether the data
+  // phase still open is this slave's.
+  always_ff @(posedge hclk) begin
+    if (hready)
+      own_phase_q <= hsel && htrans[1];
+  end
+
   // Track the data phase
   assign phase_ready = phase_q == PHASE_IDLE || phase_q == PHASE_REGISTER ||
                        phase_q == PHASE_ERROR_SECOND || phase_q == PHASE_TABLE_DONE;
@@ -158,8 +170,21 @@ module ahb_slave
   assign address_taken = !reset && hsel && htrans[1] && hready &&
                          (phase_ready || phase_q == PHASE_RELEASE);
 
-  // Raise a new request only once the last exchange has fully closed
-  assign issue = phase_q == PHASE_TABLE_ISSUE && !busy_sync && !ack_sync;
+  // Raise a new request only once the last exchange has fully closed. A core
+  // in reset cannot answer, so no request is raised to it.
+  assign issue = phase_q == PHASE_TABLE_ISSUE && !req && !busy_sync && !ack_sync && !core_reset_sync;
+
+  // Refuse a transfer that has seen the core in reset for three cycles. The
+  // synchronized level trails the core's by at most two cycles, so a transfer
+  // that arrives as a core reset ends waits for it and is served.
+  always_ff @(posedge hclk) begin
+    if (reset || phase_q != PHASE_TABLE_ISSUE || !core_reset_sync)
+      reset_wait_q <= 2'd0;
+    else
+      reset_wait_q <= reset_wait_q + 2'd1;
+  end
+
+  assign reset_refused = core_reset_sync && reset_wait_q == 2'd2;
 
   always_comb begin
     phase_next = phase_q;
@@ -172,12 +197,19 @@ module ahb_slave
         phase_next = PHASE_ERROR_FIRST;
     end else begin
       case (phase_q)
-        PHASE_RELEASE:      phase_next = hready ? PHASE_IDLE : PHASE_ERROR_FIRST;
+        PHASE_RELEASE:      phase_next = own_phase_q ? PHASE_ERROR_FIRST : PHASE_IDLE;
         PHASE_ERROR_FIRST:  phase_next = PHASE_ERROR_SECOND;
-        PHASE_TABLE_ISSUE:  phase_next = issue ? PHASE_TABLE_WAIT : PHASE_TABLE_ISSUE;
+        PHASE_TABLE_ISSUE: begin
+          if (reset_refused)
+            phase_next = PHASE_ERROR_FIRST;
+          else if (issue)
+            phase_next = PHASE_TABLE_WAIT;
+        end
         PHASE_TABLE_WAIT: begin
           if (ack_sync)
             phase_next = resp_error ? PHASE_ERROR_FIRST : PHASE_TABLE_DONE;
+          else if (core_reset_sync)
+            phase_next = PHASE_ERROR_FIRST;
         end
         default:            phase_next = PHASE_IDLE;
       endcase
@@ -193,13 +225,15 @@ module ahb_slave
       phase_q <= phase_next;
   end
 
-  // Register the request
+  // Register the request. A transfer that ended while the core was in reset
+  // leaves its request high until the core answers it, so that the answer can
+  // never end a later transfer.
   always_ff @(posedge hclk) begin
     if (reset)
       req <= 1'b0;
     else if (issue)
       req <= 1'b1;
-    else if (phase_q == PHASE_TABLE_WAIT && ack_sync)
+    else if (ack_sync)
       req <= 1'b0;
   end
 

@@ -52,6 +52,7 @@ module nancy_dam
 
   // domain resets
   logic core_reset;
+  logic core_reset_sampled;
   logic fabric_reset;
 
   // flit from the input buffer
@@ -144,17 +145,19 @@ module nancy_dam
 
   // reset synchronizers
   reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .reset_n_in(rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
+    .clk          (clk),
+    .reset_n_in   (rst_n),
+    .test_mode    (test_mode),
+    .reset        (core_reset),
+    .reset_sampled(core_reset_sampled)
   );
 
   reset_sync u_fabric_reset_sync (
-    .clk       (hclk),
-    .reset_n_in(hresetn),
-    .test_mode (test_mode),
-    .reset     (fabric_reset)
+    .clk          (hclk),
+    .reset_n_in   (hresetn),
+    .test_mode    (test_mode),
+    .reset        (fabric_reset),
+    .reset_sampled()
   );
 
   // carrier input
@@ -391,7 +394,7 @@ module nancy_dam
     .busy_async           (busy),
     .resp_error           (resp_error),
     .resp_rdata           (resp_rdata),
-    .core_reset_async     (core_reset),
+    .core_reset_async     (core_reset_sampled),
     .core_idle_async      (core_idle),
     .drop_count_gray_async(drop_count_gray)
   );

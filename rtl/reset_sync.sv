@@ -4,7 +4,8 @@ module reset_sync (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_sampled
 );
 
   logic meta_q;
@@ -19,5 +20,10 @@ module reset_sync (
 
   // Bypass in test mode
   assign reset = test_mode ? !reset_n_in : sync_q;
+
+  // Send other domains the register alone. Their synchronizers would
+  // otherwise keep the bypass free of glitches, and the added term carries
+  // the reset pin into every path of the domain's reset.
+  assign reset_sampled = sync_q;
 
 endmodule

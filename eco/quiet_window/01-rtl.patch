@@ -70,7 +70,7 @@
                          s4_window[l],
 --- a/rtl/nancy_dam.sv
 +++ b/rtl/nancy_dam.sv
-@@ -92,6 +92,7 @@
+@@ -93,6 +93,7 @@
    logic [LANES-1:0][ADDR_BITS-1:0]  chk_addr;
    logic [LANES-1:0]                 chk_count;
    logic [LANES-1:0][1:0]            chk_event_kind;
@@ -78,7 +78,7 @@
    logic [LANES-1:0]                 chk_cross;
    logic [LANES-1:0][31:0]           chk_cross_count;
    logic                             chk_counter_write;
-@@ -261,6 +262,7 @@
+@@ -264,6 +265,7 @@
      .chk_addr          (chk_addr),
      .chk_count         (chk_count),
      .chk_event_kind    (chk_event_kind),
@@ -86,7 +86,7 @@
      .idle              (window_idle)
    );
  
-@@ -319,6 +321,7 @@
+@@ -322,6 +324,7 @@
      .s4_lane        (s4_lane),
      .s4_window      (s4_window),
      .chk_event_kind (chk_event_kind),

@@ -9,7 +9,7 @@
    output logic [1:0]  req_half,
    output logic [63:0] req_wdata,
    input  logic        ack_async,
-@@ -135,12 +135,12 @@
+@@ -139,12 +139,12 @@
    always_comb begin
      is_word    = hsize == 3'd2 && haddr[1:0] == 2'b00;
      is_double  = hsize == 3'd3 && haddr[2:0] == 3'b000;
@@ -28,7 +28,7 @@
  
      table_sel = is_tag ? TABLE_TAG : (is_window ? TABLE_WINDOW : TABLE_COUNTER);
      if (is_tag || (is_word && !haddr[2]))
-@@ -209,7 +209,7 @@
+@@ -243,7 +243,7 @@
      if (address_taken && (is_tag || is_window || is_counter)) begin
        req_write    <= hwrite;
        req_table    <= table_sel;
@@ -39,7 +39,7 @@
      end
 --- a/rtl/nancy_dam.sv
 +++ b/rtl/nancy_dam.sv
-@@ -122,7 +122,7 @@
+@@ -123,7 +123,7 @@
    logic        req;
    logic        req_write;
    logic [1:0]  req_table;

@@ -265,16 +265,44 @@ module ahb_bridge_tb;
     gray_before = drop_count_gray;
   end
 
-  // Check that the held access is stable while the core may sample it
+  // Check that the held access is stable while the core may sample it. The
+  // window of a request closes when the core takes or refuses it, or when the
+  // core is reset, because after its reset the core only refuses a request
+  // that is still high. A new address phase may load the access after that.
   logic [79:0] held_before;
+  logic [79:0] held_at_request;
   bit          hold_required = 1'b0;
+  bit          request_before = 1'b0;
+  bit          request_closed = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset || u_table_bridge.take || u_table_bridge.refuse)
+      request_closed = 1'b1;
+    if (core_started && !core_reset && u_table_bridge.take)
+      check({req_write, req_table, req_index, req_half, req_wdata} === held_at_request,
+            "core took an access other than the one held at its request");
+  end
 
   always @(posedge hclk) begin
+    logic [79:0] held_now;
+    bit          request_now;
+    bit          reset_now;
+    held_now    = {req_write, req_table, req_index, req_half, req_wdata};
+    request_now = req;
+    reset_now   = fabric_reset;
     if (core_started && hold_required)
-      check({req_write, req_table, req_index, req_half, req_wdata} === held_before,
-            "held access changed during a fabric reset or a request");
-    held_before   = {req_write, req_table, req_index, req_half, req_wdata};
-    hold_required = fabric_reset || req;
+      check(held_now === held_before, "held access changed during a fabric reset or a request");
+    held_before = held_now;
+    if (!request_now)
+      request_closed = 1'b0;
+
+    // Let a take at a coinciding clk edge close the window first, and note the
+    // access as the request rises
+    #1;
+    hold_required = reset_now || (request_now && !request_closed);
+    if (req && !request_before)
+      held_at_request = {req_write, req_table, req_index, req_half, req_wdata};
+    request_before = req;
   end
 
   // Bus master model: one address phase and one data phase in flight
@@ -284,6 +312,7 @@ module ahb_bridge_tb;
     logic [15:0] addr;
     logic [2:0]  size;
     logic [63:0] wdata;
+    int          stall;
     int          id;
   } transfer_t;
 
@@ -297,31 +326,66 @@ module ahb_bridge_tb;
   bit          result_error [MAX_TRANSFERS];
   logic [63:0] result_rdata [MAX_TRANSFERS];
   int          result_waits [MAX_TRANSFERS];
+  time         result_address_time [MAX_TRANSFERS];
+  time         result_end_time [MAX_TRANSFERS];
+  int          result_core_edges_before [MAX_TRANSFERS];
+  int          result_core_edges [MAX_TRANSFERS];
+  int          result_core_edges_next [MAX_TRANSFERS];
+  int          result_fabric_edges [MAX_TRANSFERS];
+  int          result_fabric_edges_next [MAX_TRANSFERS];
+  bit          result_request_raised [MAX_TRANSFERS];
   int          waits = 0;
+  int          other_stall = 0;
+  int          core_edges = 0;
+  int          core_edges_before = 0;
+  int          fabric_edges = 0;
+  bit          data_first_edge = 1'b0;
+  bit          request_previous = 1'b0;
   bit          previous_ready = 1'b1;
   bit          previous_resp = 1'b0;
   bit          data_ours = 1'b0;
   bit          abandon_on_reset = 1'b0;
 
-  assign hready = data_ours ? hreadyout : 1'b1;
+  // Another slave drives hready low for the wait states of its data phase
+  assign hready = data_ours ? hreadyout : other_stall == 0;
 
   always @(posedge hclk) begin
     bit ready_now;
     bit resp_now;
+    bit request_now;
     logic [63:0] rdata_now;
-    ready_now = hready;
-    resp_now  = hresp;
-    rdata_now = hrdata;
+    time edge_time;
+    ready_now   = hready;
+    resp_now    = hresp;
+    rdata_now   = hrdata;
+    request_now = req;
+    edge_time   = $time;
+
+    // Count the edges since each domain was last in reset
+    core_edges_before = core_edges;
+    core_edges   = core_reset ? 0 : core_edges + 1;
+    fabric_edges = fabric_reset ? 0 : fabric_edges + 1;
     #1;
+
+    // Note the resets one edge after the address phase and any new request
+    if (data_active && data_first_edge) begin
+      result_core_edges_next[data_phase.id]   = core_edges;
+      result_fabric_edges_next[data_phase.id] = fabric_edges;
+    end
+    if (data_active && request_now && !request_previous)
+      result_request_raised[data_phase.id] = 1'b1;
+    request_previous = request_now;
+    data_first_edge = 1'b0;
 
     // Close the data phase
     if (data_active && ready_now) begin
       if (data_phase.select && resp_now)
         check(!previous_ready && previous_resp, "ERROR response without its first cycle");
-      result_done[data_phase.id]  = 1'b1;
-      result_error[data_phase.id] = data_phase.select && resp_now;
-      result_rdata[data_phase.id] = rdata_now;
-      result_waits[data_phase.id] = waits;
+      result_done[data_phase.id]     = 1'b1;
+      result_error[data_phase.id]    = data_phase.select && resp_now;
+      result_rdata[data_phase.id]    = rdata_now;
+      result_waits[data_phase.id]    = waits;
+      result_end_time[data_phase.id] = edge_time;
     end
     if (data_active && data_ours && !ready_now)
       waits++;
@@ -343,13 +407,24 @@ module ahb_bridge_tb;
       data_active    = 1'b0;
       address_active = 1'b0;
       ready_now      = 1'b0;
+      other_stall    = 0;
     end
 
     // Move the address phase into the data phase
     if (ready_now) begin
-      data_active    = address_active;
-      data_phase     = address_phase;
-      address_active = 1'b0;
+      if (address_active) begin
+        result_address_time[address_phase.id] = edge_time;
+        result_core_edges_before[address_phase.id] = core_edges_before;
+        result_core_edges[address_phase.id]    = core_edges;
+        result_fabric_edges[address_phase.id]  = fabric_edges;
+      end
+      data_active     = address_active;
+      data_phase      = address_phase;
+      address_active  = 1'b0;
+      data_first_edge = 1'b1;
+      other_stall     = data_active && !data_phase.select ? data_phase.stall : 0;
+    end else if (other_stall > 0) begin
+      other_stall--;
     end
     if (!address_active && pending.size() > 0) begin
       address_phase  = pending.pop_front();
@@ -374,15 +449,46 @@ module ahb_bridge_tb;
     transfer.addr   = addr;
     transfer.size   = size;
     transfer.wdata  = wdata;
+    transfer.stall  = 0;
     transfer.id     = next_id;
-    result_done[next_id] = 1'b0;
+    result_done[next_id]         = 1'b0;
+    result_request_raised[next_id] = 1'b0;
     next_id++;
     pending.push_back(transfer);
     return transfer.id;
   endfunction
 
+  // Offer a transfer to another slave, which adds wait states of its own
+  function automatic int submit_other(input int stall);
+    int id;
+    id = submit(1'b0, 1'b0, 16'h1234, 3'd2, '0);
+    pending[$].stall = stall;
+    return id;
+  endfunction
+
+  // Wait for a transfer. A bus that stays held ends the run, because no later
+  // transfer could be offered.
+  localparam int HANG_CYCLES = 4000;
+
   task automatic wait_done(input int id);
-    while (!result_done[id])
+    int cycles;
+    cycles = 0;
+    while (!result_done[id]) begin
+      @(posedge hclk);
+      cycles++;
+      if (cycles == HANG_CYCLES) begin
+        check(1'b0, $sformatf("transfer %0d still open after %0d hclk cycles", id, HANG_CYCLES));
+        $fatal(1, "ahb_bridge_tb: FAIL, bus held");
+      end
+    end
+  endtask
+
+  function automatic string response_name(input bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
+  task automatic wait_done_within(input int id, input int cycles);
+    for (int cycle = 0; cycle < cycles && !result_done[id]; cycle++)
       @(posedge hclk);
   endtask
 
@@ -585,6 +691,66 @@ module ahb_bridge_tb;
     repeat (20) @(posedge hclk);
   endtask
 
+  // Hold hresetn low for four hclk cycles. The fabric side leaves reset at the
+  // second hclk edge after this returns, so a transfer submitted at once has
+  // its address phase at the last edge in reset.
+  task automatic fabric_reset_pulse();
+    @(posedge hclk);
+    #100;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #100;
+    hresetn = 1'b1;
+  endtask
+
+  // A table transfer offered to a core in reset waits three hclk cycles for
+  // the synchronized reset level, then ends with a two-cycle ERROR. One that
+  // the core holds ends within five hclk cycles of the reset's start: up to
+  // one to the first edge, one through the synchronizer, one to leave the
+  // wait and the two ERROR cycles.
+  localparam int HCLK_PERIOD = 2 * HCLK_HALF;
+  localparam int REFUSAL_CYCLES = 5;
+  localparam int CUT_CYCLES = 5;
+
+  task automatic check_refused_in_reset(input int id, input string label);
+    check(result_error[id] && result_waits[id] == REFUSAL_CYCLES - 1,
+          $sformatf("%s: data phase of %0d hclk cycles ended with %s, expected ERROR in %0d",
+                    label, result_waits[id] + 1, response_name(result_error[id]), REFUSAL_CYCLES));
+    check(!result_request_raised[id], {label, ": request raised to a core in reset"});
+  endtask
+
+  // Check a table transfer offered around the end of a core reset. One whose
+  // address phase comes after the reset is served, and one that finds the
+  // core in reset from an hclk cycle before it to one after it is refused
+  // with no effect. Between the two either answer is allowed, but an ERROR
+  // must have had no effect. A reset that began just before the address
+  // phase may cut the transfer instead.
+  int around_reset [5] = '{0, 0, 0, 0, 0};
+
+  task automatic check_transfer_at_reset_end(input int id, input bit write, input logic [15:0] addr,
+                                             input logic [2:0] size, input logic [63:0] wdata,
+                                             input string label);
+    if (result_core_edges[id] > 0) begin
+      around_reset[result_core_edges[id] == 1 ? 2 : 3]++;
+      check(!result_error[id], $sformatf("%s: transfer at the hclk edge %0d after a core reset refused",
+                                         label, result_core_edges[id]));
+    end else if (result_core_edges_before[id] > 0) begin
+      around_reset[4]++;
+      settle_table(id, write, addr, size, wdata, 1'b1, label);
+      return;
+    end else if (result_core_edges_next[id] == 0) begin
+      around_reset[0]++;
+      check_refused_in_reset(id, label);
+    end else begin
+      around_reset[1]++;
+      if (result_error[id]) begin
+        check(result_waits[id] < REFUSAL_CYCLES, {label, ": refusal at the end of a core reset too late"});
+        check(!result_request_raised[id], {label, ": request raised to a core in reset"});
+      end
+    end
+    settle_table(id, write, addr, size, wdata, 1'b0, label);
+  endtask
+
   // Tests
   bit          error;
   logic [63:0] rdata;
@@ -600,6 +766,36 @@ module ahb_bridge_tb;
   int          effects_before;
   int          refused = 0;
   int          late_answers = 0;
+  int          other_id;
+  logic [31:0] status_before;
+  string       label;
+  bit          second_write;
+  logic [15:0] second_addr;
+  logic [2:0]  second_size;
+  logic [63:0] second_wdata;
+
+  // Note when each core reset begins
+  time core_reset_start = 0;
+
+  always @(posedge core_reset)
+    core_reset_start = $time;
+
+  // Count the cycles in which a waiting transfer meets a request that is still
+  // high from a transfer cut by a core reset, with nothing else holding it
+  int old_request_met = 0;
+  int takes = 0;
+  int early_cuts = 0;
+
+  always @(posedge clk) begin
+    if (!core_reset && u_table_bridge.take)
+      takes++;
+  end
+
+  always @(posedge hclk) begin
+    if (u_ahb_slave.phase_q == u_ahb_slave.PHASE_TABLE_ISSUE && u_ahb_slave.req &&
+        !u_ahb_slave.busy_sync && !u_ahb_slave.ack_sync && !u_ahb_slave.core_reset_sync)
+      old_request_met++;
+  end
 
   initial begin
     $display("ahb_bridge_tb: start");
@@ -724,8 +920,8 @@ module ahb_bridge_tb;
     check(status[31:16] == 16'd0 && status[1] == 1'b1, $sformatf("status after a core reset %h", status));
     transfer(1'b1, 16'h3004, 3'd2, 64'h0000_0002_0000_0000, error, rdata, wait_states);
 
-    // Serve a transfer in the first cycle after a core reset
-    for (int offset = 0; offset < 6; offset++) begin
+    // Serve a transfer 0 to 6 hclk cycles after a core reset
+    for (int offset = 0; offset <= 6; offset++) begin
       random_table(old_write, old_addr, old_size, old_wdata);
       core_reset_pulse(8);
       @(negedge core_reset);
@@ -759,15 +955,158 @@ module ahb_bridge_tb;
     read_status(status);
     check(status[0] == 1'b1, "core in reset not shown");
     random_table(old_write, old_addr, old_size, old_wdata);
+    effects_before = effects;
     id = submit(1'b1, old_write, old_addr, old_size, old_wdata);
-    repeat (60) @(posedge clk);
-    check(!result_done[id] && req, "transfer to a core in reset did not wait for it");
+    wait_done_within(id, 40);
+    check(result_done[id], "transfer to a core in reset waited for the reset to end");
     rst_n = 1'b1;
     wait_done(id);
-    check(result_error[id], "transfer passed to a core in reset not refused");
-    settle_table(id, old_write, old_addr, old_size, old_wdata, 1'b1, "core in reset");
+    check_refused_in_reset(id, "core in reset");
+    check(effects == effects_before, "transfer to a core in reset had an effect");
+    settle_table(id, old_write, old_addr, old_size, old_wdata, 1'b0, "core in reset");
     run_batch(3, 0, 1'b1, "after core reset");
     $display("ahb_bridge_tb: core resets done");
+
+    // Refuse a tag read, then a counter write, offered 100 cycles into a core
+    // reset of 2,000 cycles
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 0) begin
+        old_write = 1'b0;
+        old_addr  = 16'($urandom_range(0, 2047)) << 2;
+        old_size  = 3'd2;
+        old_wdata = '0;
+        label     = "tag read in a long core reset";
+      end else begin
+        old_write = 1'b1;
+        old_addr  = 16'h2800 | (16'($urandom_range(0, 255)) << 3);
+        old_size  = 3'd3;
+        old_wdata = ~counter_shadow[old_addr[10:3]];
+        label     = "counter write in a long core reset";
+      end
+      fork
+        core_reset_pulse(2000);
+        begin
+          repeat (101) @(posedge clk);
+          effects_before = effects;
+          id = submit(1'b1, old_write, old_addr, old_size, old_wdata);
+          wait_done(id);
+          check(core_reset === 1'b1, {label, ": bus held until the core reset ended"});
+          check_refused_in_reset(id, label);
+          check(effects == effects_before, {label, ": transfer had an effect"});
+        end
+      join
+      repeat (2) @(posedge clk);
+      wait_quiet();
+
+      // Read the entry back
+      settle_table(id, old_write, old_addr, old_size, old_wdata, 1'b0, label);
+      follow_id = submit(1'b1, 1'b0, old_addr, old_size, '0);
+      wait_done(follow_id);
+      check(!result_error[follow_id], {label, ": read back ended with ERROR"});
+      settle_table(follow_id, 1'b0, old_addr, old_size, '0, 1'b0, {label, ", read back"});
+    end
+    $display("ahb_bridge_tb: transfers in a long core reset done");
+
+    // Offer a transfer at each hclk cycle around the end of a core reset
+    for (int shift = 0; shift < 24; shift++) begin
+      random_table(old_write, old_addr, old_size, old_wdata);
+      fork
+        core_reset_pulse(40);
+        begin
+          repeat (34 + shift / 2) @(posedge clk);
+          #100;
+          if (shift % 2 == 1)
+            #500;
+          id = submit(1'b1, old_write, old_addr, old_size, old_wdata);
+          wait_done(id);
+        end
+      join
+      check_transfer_at_reset_end(id, old_write, old_addr, old_size, old_wdata, "end of a core reset");
+      wait_quiet();
+    end
+    check(around_reset[0] > 0 && around_reset[1] > 0 && around_reset[2] > 0 && around_reset[3] > 0,
+          $sformatf("end of a core reset: address phases not spread, %0d %0d %0d %0d",
+                    around_reset[0], around_reset[1], around_reset[2], around_reset[3]));
+    $display("ahb_bridge_tb: end of a core reset done, %0d in reset, %0d at the last edge in reset, %0d at the first edge after, %0d later",
+             around_reset[0], around_reset[1], around_reset[2], around_reset[3]);
+
+    // Cut a transfer that the core holds with a short core reset, then offer
+    // another as the reset ends, while the old request is still high
+    for (int length = 8; length <= 13; length++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        random_table(old_write, old_addr, old_size, old_wdata);
+        random_table(second_write, second_addr, second_size, second_wdata);
+        stall_slot = 9;
+        stall_cycles = 1_000_000;
+        slot_stall_count = 0;
+        id = submit(1'b1, old_write, old_addr, old_size, old_wdata);
+        wait (req === 1'b1);
+        repeat (delay) @(posedge clk);
+        @(posedge clk);
+        #100;
+        rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        stall_slot = 0;
+        repeat (length - 2) @(posedge clk);
+        #100;
+        rst_n = 1'b1;
+        @(negedge core_reset);
+        repeat (delay % 2) @(posedge hclk);
+        follow_id = submit(1'b1, second_write, second_addr, second_size, second_wdata);
+
+        wait_done(id);
+        check(result_error[id] && result_end_time[id] - core_reset_start <= CUT_CYCLES * HCLK_PERIOD,
+              $sformatf("transfer cut by a core reset of %0d cycles ended with %s %0t ps after the reset began, expected ERROR within %0d ps",
+                        length, response_name(result_error[id]), result_end_time[id] - core_reset_start,
+                        CUT_CYCLES * HCLK_PERIOD));
+        settle_table(id, old_write, old_addr, old_size, old_wdata, 1'b1, "cut by a core reset");
+        wait_done(follow_id);
+        check_transfer_at_reset_end(follow_id, second_write, second_addr, second_size, second_wdata,
+                                    "after a transfer cut by a core reset");
+        wait_quiet();
+      end
+    end
+
+    // Start a core reset of 13 cycles as a transfer is passed to the core,
+    // and queue another right behind it, so that it is offered while the
+    // core is still in reset and the old request is still high. The bubble
+    // is held so that only the reset can end the first one.
+    for (int start = 0; start < 8; start++) begin
+      int  takes_before;
+      time window_start;
+      random_table(old_write, old_addr, old_size, old_wdata);
+      random_table(second_write, second_addr, second_size, second_wdata);
+      stall_slot = 9;
+      stall_cycles = 1_000_000;
+      slot_stall_count = 0;
+      takes_before = takes;
+      id        = submit(1'b1, old_write, old_addr, old_size, old_wdata);
+      follow_id = submit(1'b1, second_write, second_addr, second_size, second_wdata);
+      repeat (start) @(posedge clk);
+      #100;
+      rst_n = 1'b0;
+      repeat (2) @(posedge clk);
+      stall_slot = 0;
+      repeat (11) @(posedge clk);
+      #100;
+      rst_n = 1'b1;
+
+      wait_done(id);
+      window_start = result_address_time[id] > core_reset_start ? result_address_time[id] : core_reset_start;
+      check(result_error[id] && result_end_time[id] - window_start <= CUT_CYCLES * HCLK_PERIOD,
+            $sformatf("transfer cut as it was passed to the core ended with %s %0t ps after the reset began",
+                      response_name(result_error[id]), result_end_time[id] - core_reset_start));
+      settle_table(id, old_write, old_addr, old_size, old_wdata, 1'b1, "reset as a transfer is passed");
+      early_cuts += result_request_raised[id] && takes == takes_before;
+      wait_done(follow_id);
+      check_transfer_at_reset_end(follow_id, second_write, second_addr, second_size, second_wdata,
+                                  "behind a transfer cut by a core reset");
+      wait_quiet();
+    end
+    check(early_cuts > 0, "no request was cut by a core reset before the core took it");
+    check(old_request_met > 0, "no transfer met the request of a transfer cut by a core reset");
+    $display("ahb_bridge_tb: transfers cut by a short core reset done, %0d requests cut before the take, old request met in %0d cycles",
+             early_cuts, old_request_met);
 
     // Reset the fabric side at every cycle of a transfer, then start a new one at
     // once. Two of the three sweeps hold the access for 20 cycles before its
@@ -823,6 +1162,84 @@ module ahb_bridge_tb;
     end
     check(late_answers > 0, "no access was still in the core when a fabric reset ended");
     $display("ahb_bridge_tb: fabric resets done, %0d answers arrived after the release", late_answers);
+
+    // Release the fabric reset while another slave's data phase waits. Its
+    // address phase comes at the last edge in reset, and the status read and
+    // control write that follow must be served with no wait state.
+    wait_quiet();
+    transfer(1'b1, 16'h3000, 3'd2, 64'h0, error, rdata, wait_states);
+    read_status(status_before);
+    fabric_reset_pulse();
+    other_id  = submit_other(1);
+    id        = submit(1'b1, 1'b0, 16'h3004, 3'd2, '0);
+    follow_id = submit(1'b1, 1'b1, 16'h3000, 3'd2, 64'h1);
+    wait_done(follow_id);
+    check(result_fabric_edges[other_id] == 0 && result_fabric_edges_next[other_id] == 1,
+          "other slave's address phase not at the last edge of the fabric reset");
+    check(!result_error[id] && result_waits[id] == 0,
+          "status read after another slave's wait state at a fabric reset release not zero-wait OKAY");
+    check(result_rdata[id][63:32] === (status_before & ~32'h2),
+          $sformatf("status read after another slave's wait state %h, expected %h",
+                    result_rdata[id][63:32], status_before & ~32'h2));
+    check(!result_error[follow_id] && result_waits[follow_id] == 0 && rx_enable,
+          "control write after another slave's wait state at a fabric reset release lost");
+
+    // End a data phase of this slave opened at the last edge in reset
+    fabric_reset_pulse();
+    id        = submit(1'b1, 1'b1, 16'h3000, 3'd2, 64'h1);
+    follow_id = submit(1'b1, 1'b0, 16'h3004, 3'd2, '0);
+    wait_done(follow_id);
+    check(result_fabric_edges[id] == 0 && result_fabric_edges_next[id] == 1,
+          "own address phase not at the last edge of the fabric reset");
+    check(result_error[id] && !rx_enable, "data phase open across a fabric reset release not refused");
+    check(!result_error[follow_id] && result_waits[follow_id] == 0,
+          "status read after a refused data phase not zero-wait OKAY");
+    $display("ahb_bridge_tb: data phases across a fabric reset release done");
+
+    // Read the core's state in the first cycle after a fabric reset, once
+    // with five flits dropped and once with the core held in reset
+    core_reset_pulse(8);
+    repeat (2) @(posedge clk);
+    wait_quiet();
+    transfer(1'b1, 16'h3004, 3'd2, 64'h0000_0002_0000_0000, error, rdata, wait_states);
+    repeat (5) begin
+      @(posedge clk);
+      #100;
+      drop_pulse = 1'b1;
+      @(posedge clk);
+      #100;
+      drop_pulse = 1'b0;
+    end
+    wait_quiet();
+    read_status(status);
+    check(status === 32'h0005_0004, $sformatf("status before the fabric reset %h, expected 00050004", status));
+    fabric_reset_pulse();
+    @(posedge hclk);
+    #100;
+    id = submit(1'b1, 1'b0, 16'h3004, 3'd2, '0);
+    wait_done(id);
+    check(result_fabric_edges[id] == 1, "status read not at the first edge after the fabric reset");
+    check(!result_error[id] && result_waits[id] == 0 && result_rdata[id][63:32] === 32'h0005_0004,
+          $sformatf("status in the first cycle after a fabric reset %h, expected 00050004",
+                    result_rdata[id][63:32]));
+
+    fork
+      core_reset_pulse(60);
+      begin
+        repeat (11) @(posedge clk);
+        fabric_reset_pulse();
+        @(posedge hclk);
+        #100;
+        id = submit(1'b1, 1'b0, 16'h3004, 3'd2, '0);
+        wait_done(id);
+      end
+    join
+    check(result_fabric_edges[id] == 1 && result_core_edges[id] == 0,
+          "status read not at the first edge after the fabric reset with the core in reset");
+    check(!result_error[id] && result_waits[id] == 0 && result_rdata[id][63:32] === 32'h0000_0003,
+          $sformatf("status in the first cycle after a fabric reset, core in reset, %h, expected 00000003",
+                    result_rdata[id][63:32]));
+    $display("ahb_bridge_tb: status after a fabric reset done");
 
     if (errors == 0)
       $display("ahb_bridge_tb: PASS");
