@@ -234,9 +234,11 @@ at least 8 ``clk`` cycles and ``hresetn`` for at least 4 ``hclk`` cycles, with
 the clocks running. The core is in reset from the second ``clk`` edge after
 ``rst_n`` falls until the second edge after it rises, and the fabric side
 likewise on ``hclk``. While the core is in reset, ``car_ready``,
-``wr_valid`` and ``cpl_valid`` are low and table transfers end with an ERROR
-response. While the fabric side is in reset, ``hreadyout`` is low. What each
-reset clears and keeps is given in the Nancy-DAM interface.
+``wr_valid`` and ``cpl_valid`` are low, and a table transfer ends with an
+ERROR response unless the reset ends soon enough for the transfer to wait for
+it. While the fabric side is in reset, ``hreadyout`` is low. What each reset
+clears and keeps, and how long a table transfer can hold the bus, is given in
+the Nancy-DAM interface.
 
 Scan
 ----

@@ -23,10 +23,15 @@ and may be asserted and released at any time, independently of the other.
 
 The clocks have no fixed ratio or phase. The function is specified for a
 ``clk`` period of 1.0 ns or 0.909 ns with ``hclk`` at 2.5 ns, at any phase
-between the two. It depends on the ratio at one point only. Status bit 1 is
+between the two. It depends on the ratio at three points. Status bit 1 is
 set by sampling the core's reset level on ``hclk``, so the shortest core reset
-(8 ``clk`` cycles) must last longer than one ``hclk`` cycle. The testbench
-runs the function at three settings:
+(8 ``clk`` cycles) must last longer than one ``hclk`` cycle. The fabric side
+raises a table request no sooner than two ``hclk`` cycles after a core reset
+ends, and the core refuses a request that is high at the first ``clk`` edge
+after its reset ends, so two ``hclk`` cycles must last longer than one ``clk``
+cycle. The bound of 24 ``clk`` cycles under "Ordering against traffic" allows
+for one table access in that time, which the handshake ensures at these
+settings. The testbench runs the function at three settings:
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +79,8 @@ runs the function at three settings:
 
 The core is in reset from the second ``clk`` edge after ``rst_n`` falls until
 the second ``clk`` edge after it rises. The fabric side is in reset likewise
-on ``hclk``. The minimum pulse widths make every core reset visible in the
-fabric domain's status register.
+on ``hclk``. The minimum pulse widths make every core reset visible in status
+bit 1 unless a fabric reset comes between (see "Resets of one domain").
 
 Carrier port (west)
 -------------------
@@ -153,8 +158,8 @@ Malformed carriers
 The block never loses its place in the stream and never merges two carriers.
 
 - After a core reset and after each ``car_eop`` flit, flits are dropped until
-  a ``car_sop`` flit arrives. Each dropped flit is accepted and counted in the
-  status register.
+  a ``car_sop`` flit arrives. Each dropped flit is accepted, and counted in
+  the status register when it leaves the two-flit input buffer.
 - A ``car_sop`` flit while a submessage is still open from the previous flit
   ends that submessage as a bounds fault, and the new carrier starts at word 0.
 - A submessage that runs past the last valid word of a ``car_eop`` flit is a
@@ -223,7 +228,7 @@ Completion port (north)
    * - ``cpl_valid``
      - out
      - 1
-     - an event is offered
+     - an event is offered, and held until it is taken or the core is reset
    * - ``cpl_ready``
      - in
      - 1
@@ -310,11 +315,11 @@ Counting and threshold crossings
 
 Each good submessage that counts adds one to its window's count, modulo
 2\ :sup:`32`. A threshold crossing event is raised by the increment that makes
-the count equal to the threshold, counted without wrap-around. A threshold of 0
-never crosses, and a rewrite of the count or threshold raises no event of its
-own. Two counting submessages to one window in one pair are counted in carrier
-order: lane 0 first, then lane 1, and the crossing (if any) is the event of
-the submessage whose increment reached the threshold.
+the count equal to the threshold. A threshold of 0 never crosses, a count that
+has wrapped can cross again, and a rewrite of the count or threshold raises no
+event of its own. Two counting submessages to one window in one pair are
+counted in carrier order: lane 0 first, then lane 1, and the crossing (if any)
+is the event of the submessage whose increment reached the threshold.
 
 Counter updates are exact under every interleaving of traffic and table
 writes. In particular, back-to-back counting submessages to one window, a
@@ -407,6 +412,11 @@ Address map
 
 Any other address, any other size, and an address not aligned to the size end
 with a two-cycle ERROR response and have no effect.
+
+The tables are undefined after power-up and keep their contents across both
+resets. Before you set receive enable, write every tag entry (valid clear where
+unused) and the window and counter entries of every window that a valid tag
+entry names.
 
 .. list-table:: Tag entry
    :header-rows: 1
@@ -558,7 +568,7 @@ bounds fault raises its event.
      - 2
      - read
      - 
-     - pipeline idle
+     - pipeline idle (0 while the core is in reset)
    * - status
      - 31:16
      - read
@@ -567,8 +577,13 @@ bounds fault raises its event.
 
 Unlisted bits read as 0 and ignore writes. Control and status live in the
 fabric domain and answer with no wait state, whatever the core is doing.
-Pipeline idle means that no flit, submessage, carry, table access or event is
-held in the core.
+Status bits 0, 2 and 31:16 show the core as it was one ``hclk`` cycle before
+the end of the read's address phase, bits 2 and 31:16 one ``clk`` cycle
+earlier still, and bit 1 records a core reset one ``hclk`` cycle after bit 0
+shows it. A write of receive enable reaches the carrier port at the third
+``clk`` edge after its data phase ends, and after a core reset ``car_ready``
+can rise at the third ``clk`` edge after the reset ends. Pipeline idle means
+that no flit, submessage, carry, table access or event is held in the core.
 
 Table transfers
 ~~~~~~~~~~~~~~~
@@ -580,8 +595,16 @@ when it has taken effect, and a read with OKAY and its data.
 
 A table access that has not taken effect within 64 ``clk`` cycles after the
 core took it, because the east or north port stalls the pipeline, is refused
-with no effect and ends with ERROR. The slave cannot hold the bus for longer
-than that, plus the crossing time, while the core is out of reset.
+with no effect and ends with ERROR. While the core is out of reset, a table
+transfer therefore holds the bus for at most those 64 ``clk`` cycles plus the
+crossing time, which is at most six ``hclk`` and three ``clk`` cycles. Before it
+is passed to the core, a transfer also waits for the handshake of the table
+transfer before it to close, which adds up to one ``hclk`` and three ``clk``
+cycles. The first table transfer after a core reset that ended a transfer
+already passed to the core waits instead for the core to answer that
+transfer, which adds up to five ``hclk`` and six ``clk`` cycles. The first
+table transfer after a fabric reset can first wait for the access that the
+core had taken, so it can hold the bus for up to twice as long.
 
 Ordering against traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -590,8 +613,11 @@ A table access takes effect at one point in the stream of submessages. Every
 submessage before that point sees the table as it was, and every submessage
 after it sees the access's effect. The point lies after every submessage whose
 write request was accepted or whose event was delivered before the transfer's
-address phase, and before every submessage whose flit is accepted after the
-transfer's response. Within these bounds the point is free.
+address phase, and after every submessage whose completing flit was accepted
+at least 24 ``clk`` cycles before the address phase while neither the east nor
+the north port stalled the pipeline. It lies before every submessage whose
+completing flit is accepted after the transfer's response. Within these bounds
+the point is free.
 
 The outcomes where requests meet on one resource are then these.
 
@@ -625,23 +651,42 @@ A core reset alone:
 - leaves each counter entry as the last write-back before the reset made it:
   a count is written back only when its submessage's request is accepted, or
   its pair leaves with no write, so a request that was never accepted was
-  never counted. A count or threshold write that ended OKAY but was not yet
-  written back is lost too, and software rewrites it,
+  never counted. Every submessage whose completing flit was accepted at least
+  24 ``clk`` cycles before the reset, while neither the east nor the north
+  port stalled the pipeline, has been written back. A count or threshold write
+  that ended OKAY but was not yet written back is lost too, and software
+  rewrites it,
 - loses events that were not yet delivered, so status bit 1 records the reset
   and software rescans the counters,
-- ends a table transfer that the core had taken, or that is passed to the core
-  while it is in reset or within three ``clk`` cycles after the reset ends,
-  with ERROR. Such a transfer may or may not have taken effect.
+- ends with ERROR a table transfer that is in progress when the reset begins,
+  unless the core's answer reaches the fabric side first. Such a transfer may
+  or may not have taken effect. One that had not yet been passed to the core
+  can instead wait out a reset shorter than three ``hclk`` cycles and be
+  served normally. Once its reset ends, the core answers the request of a
+  transfer that it had been passed, and no table transfer is passed to it
+  before, so a late answer can never end a later transfer,
+- ends a table transfer whose address phase comes while the core is in reset
+  with a two-cycle ERROR response and no effect if the reset lasts more than
+  two ``hclk`` cycles longer. Its data phase then lasts five ``hclk`` cycles,
+  or four to six when the reset began less than one ``hclk`` cycle before the
+  address phase. If the reset ends within one ``hclk`` cycle after the address
+  phase, the transfer waits for it and is then served normally, as one offered
+  when the reset ends. In between it can end either way.
 
 A fabric reset alone:
 
 - clears receive enable, so the carrier port stops at the next carrier
-  boundary, and clears status bit 1,
+  boundary, and clears status bit 1. A core reset that ends before the first
+  ``hclk`` edge after ``hresetn`` rises is then not recorded, so after a
+  fabric reset you rescan the counters as after a core reset. Status bits 0, 2
+  and 31:16 show the core in the first cycle after the release as at any other
+  time,
 - holds ``hreadyout`` low while the fabric side is in reset and takes no
   transfer,
-- after its release, ends the data phase that was open across the reset with
-  a two-cycle ERROR response, unless ``hready`` is high in the first cycle
-  after the release, which shows that the data phase belonged to another slave,
+- after its release, ends a data phase of its own that is still open (its
+  address phase came before the first cycle after the release) with a
+  two-cycle ERROR response in the second and third cycles after the release.
+  A data phase of another slave gets no response, whatever ``hready`` does,
 - lets the core finish a table access that it has already taken. No new table
   transfer is passed to the core until that access has finished, so a late
   answer can never end a later transfer.

@@ -277,7 +277,8 @@ access in ``hclk`` registers and raises ``req``. The core synchronizes
 and raises ``ack``. The fabric side synchronizes ``ack``, samples the answer,
 ends the transfer and drops ``req``. When the core sees ``req`` low it drops
 ``ack`` and ``busy`` together. The fabric side raises a new ``req`` only when
-the synchronized ``busy`` and ``ack`` are both low.
+``req`` is low and the synchronized ``busy``, ``ack`` and core reset levels are
+all low, so no request is raised to a core in reset.
 
 The synchronizers are reset to the level that blocks a new exchange:
 
@@ -288,8 +289,17 @@ The synchronizers are reset to the level that blocks a new exchange:
 - The core side ignores its ``req`` synchronizer for two cycles after a core
   reset, until the synchronizer holds the real level, and then takes a
   request only after it has seen ``req`` low. A request that is already high
-  then was passed to a core in reset, so the core answers it at once with an
-  error and no effect, without raising ``busy``.
+  then belongs to a transfer that the core reset ended, so the core answers it
+  at once with an error and no effect, without raising ``busy``.
+
+The synchronized core reset level trails the core's by at most two ``hclk``
+cycles. A transfer that waits to be passed and sees that level high at three
+consecutive ``hclk`` edges ends with ERROR and no effect, so one that arrives
+as a core reset ends waits for it and is served. A transfer already passed
+ends with ERROR as soon as the level is high with no ``ack`` seen, and may or
+may not have taken effect. Its ``req`` stays high until the core answers it
+after the reset, and no new request is raised before, so that answer can never
+end a later transfer.
 
 The message model found that answering the synchronizer's reset value
 instead would send an answer to a fabric side that has no request
@@ -297,7 +307,19 @@ outstanding, which could then end the next transfer with a stale error.
 
 Other crossings are levels with two-flop synchronizers: receive enable into
 the core, and core in reset, pipeline idle and the Gray-coded dropped-flit
-count into the fabric domain.
+count into the fabric domain. The last three have no reset, because a fabric
+reset leaves the core alone, so a status read in the first cycle after a
+fabric reset shows the core. Core in reset is taken from the core reset
+synchronizer's second register, not from its test-mode bypass. A
+synchronizer input is built free of glitches, and the bypass built that way
+carries ``rst_n`` into every path of the core's reset, output ports
+included, past the case analysis of functional mode.
+
+After a fabric reset the slave must tell whether the data phase still open is
+its own. It records that at every ``hclk`` edge where ``hready`` is high, in a
+register without reset that runs through the fabric reset too
+(``own_phase_q``), and after the release ends with ERROR only a data phase of
+its own.
 
 Scan
 ----
@@ -485,10 +507,12 @@ uncertainty is 8 ps on both, in every mode. Cell and net delays carry 5% early
 and late derates. The memory macros have a typical view only, so their cell
 delays carry 10% instead.
 
-In shift mode you hold ``test_mode`` high as well as ``scan_en``. The tester
-keeps ``test_mode`` high for the whole scan test, in shift and in capture, so
-that the reset pins control their domains directly. Timing shift mode with
-``test_mode`` low would leave out the reset bypass that the test really uses.
+In shift mode you hold ``test_mode`` high as well as ``scan_en``, because the
+tester keeps ``test_mode`` high for the whole scan test, in shift and in
+capture, so that the reset pins control their domains directly. The tester
+also holds both reset pins inactive while it shifts, and shift mode holds them
+by case analysis. Functional mode holds ``test_mode`` low, so the reset bypass
+is timed in neither mode.
 
 Budgets of the project
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -547,9 +571,8 @@ The figures follow from these rules:
   drawing the chain ends towards the pins.
 - The functional ports keep their functional budgets in shift mode. The slow
   shift clock meets them with room, and no path from them is left untimed.
-- In shift mode the tester holds both reset pins inactive, because with
-  ``test_mode`` high a reset pulse would clear the chains. Case analysis holds
-  them, and their 4 ns budgets time nothing there.
+- In shift mode the tester holds both reset pins inactive while it shifts.
+  Case analysis holds them, and their 4 ns budgets time nothing there.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -632,7 +655,9 @@ Model checking
        an event queue of two; TAGRD and TAGCMP as one stage and IN and SPLIT
        as one register; bank splits, payloads, addresses, bounds arithmetic
        and malformed carriers; register transfers and status; the effect of a
-       transfer that ends with ERROR across a reset
+       transfer that ends with ERROR across a reset; the fabric side's view of
+       a core reset (in the model a transfer across a core reset ends only
+       with the core's answer)
    * - ``counter_pipe``
      - the counter pipeline cycle by cycle from TAGCMP to the skid register,
        with the register file's forwarding, the bypass, ``wr_ready`` stalls,
@@ -699,6 +724,48 @@ at 2.5 ns.
        by a transfer in the first cycle after it; receive enable off and on
    * - ``test=random``
      - all of the above mixed, three seeds, the third with ``hclk`` drifting
+
+Parts and their sources
+-----------------------
+
+Every part is laid out from its own copy of the sources, which make writes by
+applying the patch sets of ``eco/`` in order to the RTL, model and bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Function
+     - Patch sets
+     - Layout
+   * - Revisions A and B
+     - release 1.1 (window entry bit 54)
+     - ``count_every_submessage``
+     - ``build/reva``, ``build/revb``
+   * - Revision B at 1.1 GHz
+     - release 1.1
+     - ``count_every_submessage``
+     - ``build/revb_1100mhz``
+   * - Next stepping base, both speed grades
+     - release 1.5 (bits 54 and 55)
+     - ``count_every_submessage``, ``quiet_window``
+     - ``build/revb_base2``
+   * - Derivative with a deeper tag table
+     - release 1.6
+     - the base's, then ``tag4k``
+     - ``build/tag4k``
+   * - Low-power derivative
+     - release 1.7
+     - the derivative's, then ``tag4k_low_power``
+     - ``build/tag4k_low_power``
+
+Releases 1.1 and 1.5 made their changes on routed layouts, as the next two
+sections describe: an ECO that added cells to release 1.0's revisions, and a
+metal-only change on release 1.4's base. Their stages are kept in
+``flow/eco_stage.mk`` and ``flow/eco_base_stage.mk``, which the Makefile does
+not include, and run at commit a5e4756 (tag ``v1.7``). From release 1.8 on,
+each part is laid out afresh from its copy of the sources, so its layout
+carries those changes from synthesis on.
 
 ECO of release 1.1
 ------------------
