@@ -7,7 +7,10 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-SYNTH := build/synth
+# Revisions A and B are built from release 1.1's sources, the RTL with the
+# patches of eco/count_every_submessage applied to a copy (flow/eco.mk).
+ECO := build/eco
+SYNTH := $(ECO)/synth
 REVA := build/reva
 REVB := build/revb
 NETLIST := $(SYNTH)/nancy_dam.v
@@ -36,24 +39,8 @@ define stamp
 	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv -f $@.new.$$PPID $@; fi
 endef
 
-# Synthesis
+# Synthesis of release 1.1's sources, whose rules are in flow/eco.mk
 synth: $(NETLIST)
-
-$(SYNTH)/inputs.sum: $(RTL) tools/synth.tcl $(FUNC_SDC) FORCE
-	$(stamp)
-
-$(NETLIST): $(SYNTH)/inputs.sum
-	$(call synthesize,$(SYNTH),2)
-
-build/synth_lanes1/inputs.sum: $(RTL) tools/synth.tcl $(FUNC_SDC) FORCE
-	$(stamp)
-
-build/synth_lanes1/nancy_dam.v: build/synth_lanes1/inputs.sum
-	$(call synthesize,build/synth_lanes1,1)
-
-synth-count: $(NETLIST) build/synth_lanes1/nancy_dam.v
-	@for folder in build/synth_lanes1 $(SYNTH); do \
-	  printf '%-20s %s\n' $$folder "$$(head -4 $$folder/results.txt | tail -3 | tr '\n' ' ')"; done
 
 # Floorplan and placement on revision A's outline
 # $(call front_end,FOLDER,NETLIST,ENVIRONMENT,MORE_INPUTS)
@@ -226,10 +213,10 @@ build/pictures/reva_congestion.png: $(REVA)/final.def scripts/congestion.tcl flo
 equivalence: build/equivalence/synth/report.json build/equivalence/place/report.json
 
 build/equivalence/synth/report.json: $(NETLIST)
-	$(call prove,build/equivalence/synth,$(NETLIST),$(SYNTH))
+	$(call prove,build/equivalence/synth,$(NETLIST),$(SYNTH),$(ECO_RTL))
 
 build/equivalence/place/report.json: $(PLACED_A).odb
-	$(call prove,build/equivalence/place,$(PLACED_A).v,$(SYNTH))
+	$(call prove,build/equivalence/place,$(PLACED_A).v,$(SYNTH),$(ECO_RTL))
 
 # Early sign-off: constraints and taps of both placed revisions
 early: $(PLACED_A).odb $(PLACED_B).odb
@@ -281,17 +268,18 @@ ci:
 # Netlist checks of the project
 include tests/checks.mk
 
-# Release 1.1: the ECO of both revisions
+# Release 1.1's sources: count every submessage (window entry bit 54)
 include flow/eco.mk
 
 # Release 1.2: revision B at the 1.1 GHz speed grade
 include flow/speed_grade.mk
 
-# Release 1.4: the next stepping's base of revision B
-include flow/base2.mk
-
-# Release 1.5: the quiet-window change on the base's spare cells
+# Release 1.5's sources: the quiet window (window entry bit 55)
 include flow/quiet.mk
+
+# Release 1.4: the next stepping's base of revision B, with release 1.5's
+# function
+include flow/base2.mk
 
 # Release 1.6: the derivative with a deeper tag table
 include flow/tag4k.mk
@@ -299,23 +287,22 @@ include flow/tag4k.mk
 # Release 1.7: the derivative with its macro clocks gated
 include flow/tag4k_low_power.mk
 
-# Hand-off views of both revisions, from the ECO's layouts
+# Hand-off views of every layout
 include flow/views.mk
 
 # The project's own checks on the routed layouts, then the whole sign-off of
 # every configuration
 # This comes after the includes, whose folders its rules name.
 # Every stage is rebuilt from content stamps, so a clean checkout runs the
-# whole flow, the ECO, the speed grade, the base, its change, the derivative
-# and the low-power derivative. Every configuration is judged at the release
+# whole flow of both revisions, the speed grade, the base, the derivative and
+# the low-power derivative. Every configuration is judged at the release
 # bars against the recorded figures, which make
 # signoff-record writes after a change. The configurations run one at a time,
 # because a mutant whose proof runs beside another run's mutants can time out
 # undecided, and an undecided mutant counts as a survivor. One run takes 15 to
 # 30 minutes and up to about 20 GB. Every step runs, and the target fails at
 # the end if any failed.
-SIGNOFF_CONFIGS := reva revb reva_eco revb_eco revb_1100mhz revb_base2 revb_base2_1100mhz revb_base2_eco \
-  revb_base2_eco_1100mhz tag4k tag4k_low_power
+SIGNOFF_CONFIGS := reva revb revb_1100mhz revb_base2 revb_base2_1100mhz tag4k tag4k_low_power
 SIGNOFF_JOBS := 8
 ROUTED_CHECKS := check-floorplan test-check-floorplan test-check-floorplan-revb compare-pins test-compare-pins \
   scan-sim test-scan-sim xprop-sim test-xprop-sim check-targets test-check-targets clock-report
@@ -334,13 +321,13 @@ define signoff_runs
 	exit $$status
 endef
 
-SIGNOFF_LAYOUTS := gds gds-revb eco grade-gds grade-design base-gds base-design base-eco quiet-design tag4k-gds \
-  tag4k-source low-power-gds low-power-source
+SIGNOFF_LAYOUTS := eco-source gds gds-revb grade-gds grade-design base-gds base-design tag4k-gds tag4k-source \
+  low-power-gds low-power-source
 
 signoff: $(SIGNOFF_LAYOUTS)
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) eco-checks grade-checks base-checks base-eco-checks tag4k-checks \
+	$(MAKE) -k CHECK_STAGE=final $(ROUTED_CHECKS) grade-checks base-checks tag4k-checks \
 	  low-power-checks low-power-routed-paths check-views test-check-views check-releases test-check-releases \
 	  || status=1; \
 	$(MAKE) signoff-runs || status=1; \
@@ -355,10 +342,9 @@ signoff-record: $(SIGNOFF_LAYOUTS)
 	@mkdir -p build/signoff
 	$(call signoff_runs,--record)
 
-# Final DEFs of releases 1.0, 1.1, 1.2, 1.4, 1.5, 1.6 and 1.7 against those of
-# runs 010, 012, 019, 021, 024 and 028
-check-releases: $(REVA)/final.def $(REVB)/final.def $(ECO)/reva/final.def $(ECO)/revb/final.def $(GRADE)/final.def \
-  $(BASE)/final.def $(BASE_ECO)/final.def $(TAG4K)/final.def $(LOW_POWER)/final.def
+# Final DEFs of release 1.8 against those of run 030
+check-releases: $(REVA)/final.def $(REVB)/final.def $(GRADE)/final.def $(BASE)/final.def $(TAG4K)/final.def \
+  $(LOW_POWER)/final.def
 	sha256sum --strict -c runs/release-defs.sha256
 
 # The comparison must reject a changed DEF

@@ -59,7 +59,7 @@ grade-early: $(GRADE)/6_place.odb $(GRADE)/design.json
 
 # The project's own checks on the speed grade
 # The floorplan is held to the plan of its own placement on revision A's
-# outline, and the pins to release 1.0's revision B, on all four edges.
+# outline, and the pins to revision B, on all four edges.
 GRADE_CHECK_DEF = $(if $(filter final,$(CHECK_STAGE)),$(GRADE)/final.def,$(GRADE)/6_place.def)
 GRADE_CHECK_CHAINS = $(if $(filter final,$(CHECK_STAGE)),$(GRADE)/scan_chains_cts.txt,$(GRADE)/scan_chains.txt)
 
@@ -99,7 +99,7 @@ grade-clock-report: $(GRADE)/final.def
 	$(call layout,scripts/clock_report.tcl,$(GRADE),$(GRADE_NETLIST),$(GRADE)/clock_report.log,$(GRADE_ENVIRONMENT))
 	@cat $(GRADE)/clock_report.txt
 
-# Hold buffers by class, in the speed grade and in release 1.0's revision B
+# Hold buffers by class, in the speed grade and in revision B
 grade-hold-classes: $(GRADE)/final.def $(REVB)/final.def
 	$(call layout,scripts/hold_classes.tcl,$(GRADE),$(GRADE_NETLIST),$(GRADE)/hold_classes.log,$(GRADE_ENVIRONMENT))
 	$(call layout,scripts/hold_classes.tcl,$(REVB),$(NETLIST),$(REVB)/hold_classes.log)
@@ -111,11 +111,11 @@ grade-hold-pairs: $(GRADE)/final.def
 	$(call layout,scripts/hold_pairs.tcl,$(GRADE),$(GRADE_NETLIST),$(GRADE)/hold_pairs.log,$(GRADE_ENVIRONMENT))
 	@head -20 $(GRADE)/hold_pairs.txt
 
-# Release 1.1's layouts timed at the speed grade's period
+# Revisions A and B timed at the speed grade's period
 .PHONY: grade-release-paths
 
-grade-release-paths: $(ECO)/reva/final.def $(ECO)/revb/final.def
+grade-release-paths: $(REVA)/final.def $(REVB)/final.def
 	@mkdir -p $(GRADE)/release_paths
-	$(call layout,scripts/period_paths.tcl,$(GRADE)/release_paths,$(ECO_NETLIST),$(GRADE)/release_paths/reva.log,$(GRADE_ENVIRONMENT) LAYOUT_DIR=$(ECO)/reva REPORT=$(GRADE)/release_paths/reva.txt)
-	$(call layout,scripts/period_paths.tcl,$(GRADE)/release_paths,$(ECO_NETLIST),$(GRADE)/release_paths/revb.log,$(GRADE_ENVIRONMENT) LAYOUT_DIR=$(ECO)/revb REPORT=$(GRADE)/release_paths/revb.txt)
+	$(call layout,scripts/period_paths.tcl,$(GRADE)/release_paths,$(ECO_NETLIST),$(GRADE)/release_paths/reva.log,$(GRADE_ENVIRONMENT) LAYOUT_DIR=$(REVA) REPORT=$(GRADE)/release_paths/reva.txt)
+	$(call layout,scripts/period_paths.tcl,$(GRADE)/release_paths,$(ECO_NETLIST),$(GRADE)/release_paths/revb.log,$(GRADE_ENVIRONMENT) LAYOUT_DIR=$(REVB) REPORT=$(GRADE)/release_paths/revb.txt)
 	@cat $(GRADE)/release_paths/reva.txt $(GRADE)/release_paths/revb.txt

@@ -7,18 +7,17 @@ VIEW_MODES := func shift
 
 # Routed layout behind each revision's views
 # The flow rebuilds build/reva and build/revb where they are out of date. Any
-# other folder (an ECO's, say) must already hold final.odb, final.def, final.v,
-# final.spef and final.gds, because no rule makes them.
-VIEWS_SOURCE_REVA ?= build/eco/reva
-VIEWS_SOURCE_REVB ?= build/eco/revb
+# other folder must already hold final.odb, final.def, final.v, final.spef and
+# final.gds, because no rule makes them.
+VIEWS_SOURCE_REVA ?= $(REVA)
+VIEWS_SOURCE_REVB ?= $(REVB)
 
 .PHONY: views views-reva views-revb views-revb_1100mhz views-revb_base2 views-revb_base2_1100mhz check-views \
   check-views-reva check-views-revb check-views-revb_1100mhz check-views-revb_base2 check-views-revb_base2_1100mhz \
-  views-revb_base2_eco views-revb_base2_eco_1100mhz check-views-revb_base2_eco check-views-revb_base2_eco_1100mhz \
   test-check-views test-check-views-cap views-tag4k check-views-tag4k views-tag4k_low_power check-views-tag4k_low_power
 
-views: views-reva views-revb views-revb_1100mhz views-revb_base2 views-revb_base2_1100mhz views-revb_base2_eco \
-  views-revb_base2_eco_1100mhz views-tag4k views-tag4k_low_power
+views: views-reva views-revb views-revb_1100mhz views-revb_base2 views-revb_base2_1100mhz views-tag4k \
+  views-tag4k_low_power
 
 # Views of one revision: $(call revision_views,REVISION,FOLDER,SOURCE[,ENVIRONMENT])
 # The views are made from the routed database in SOURCE. ENVIRONMENT gives a
@@ -70,8 +69,6 @@ $(eval $(call revision_views,revb_1100mhz,$(VIEWS)/revb_1100mhz,$(GRADE),$(GRADE
 # The next stepping's base has one set of views for each period
 $(eval $(call revision_views,revb_base2,$(VIEWS)/revb_base2,$(BASE),CORE_PERIOD_PS=1000 GRADE_SETTINGS=$(BASE_SETTINGS)))
 $(eval $(call revision_views,revb_base2_1100mhz,$(VIEWS)/revb_base2_1100mhz,$(BASE),$(BASE_ENVIRONMENT)))
-$(eval $(call revision_views,revb_base2_eco,$(VIEWS)/revb_base2_eco,$(BASE_ECO),CORE_PERIOD_PS=1000 GRADE_SETTINGS=$(BASE_SETTINGS)))
-$(eval $(call revision_views,revb_base2_eco_1100mhz,$(VIEWS)/revb_base2_eco_1100mhz,$(BASE_ECO),$(BASE_ENVIRONMENT)))
 
 # The derivative with a deeper tag table
 $(eval $(call revision_views,tag4k,$(VIEWS)/tag4k,$(TAG4K),$(TAG4K_ENVIRONMENT)))
@@ -80,8 +77,7 @@ $(eval $(call revision_views,tag4k,$(VIEWS)/tag4k,$(TAG4K),$(TAG4K_ENVIRONMENT))
 $(eval $(call revision_views,tag4k_low_power,$(VIEWS)/tag4k_low_power,$(LOW_POWER),$(LOW_POWER_ENVIRONMENT)))
 
 check-views: check-views-reva check-views-revb check-views-revb_1100mhz check-views-revb_base2 \
-  check-views-revb_base2_1100mhz check-views-revb_base2_eco check-views-revb_base2_eco_1100mhz check-views-tag4k \
-  check-views-tag4k_low_power
+  check-views-revb_base2_1100mhz check-views-tag4k check-views-tag4k_low_power
 
 # The view check must reject a moved LEF pin, a dropped Liberty pin and an
 # input pin without a capacitance

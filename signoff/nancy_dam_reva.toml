@@ -1,17 +1,18 @@
 # Nancy-DAM revision A sign-off configuration
 
 include = "signoff/nancy_dam_reva.limits.toml"
-design = "design.json"
-# The release run times each configuration's checks side by side, so every
-# time-out is tripled and the mutants' proofs can finish.
-patience = 3
+design = "build/eco/source/design.json"
+# The proof that mutant 12 of release 1.1's sources is equivalent needs more
+# than the 15 CPU seconds that a tripled time-out gives (run 019), so every
+# time-out is six times the default.
+patience = 6
 
 # The routed layout; -D layout=FOLDER judges another build of it
 [vars]
 layout = "build/reva"
 
 [files]
-synth = "build/synth/nancy_dam.v"
+synth = "build/eco/synth/nancy_dam.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 

@@ -134,7 +134,7 @@ modes = ["func"]
 reason = "held by the core while ack is high, and sampled only once the synchronized ack is seen high"
 
 # The speed grade takes revision B's slot in the chip, so its ports, pins,
-# pin order and outline are release 1.0's revision B
+# pin order and outline are revision B's
 [frozen]
 start = "build/revb/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]

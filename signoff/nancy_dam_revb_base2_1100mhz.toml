@@ -12,7 +12,7 @@ patience = 6
 layout = "build/revb_base2"
 
 [files]
-synth = "build/revb_1100mhz/synth/nancy_dam.v"
+synth = "build/quiet/synth/nancy_dam.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
@@ -134,7 +134,7 @@ modes = ["func"]
 reason = "held by the core while ack is high, and sampled only once the synchronized ack is seen high"
 
 # The base takes revision B's slot in the chip, so its ports, pins, pin order
-# and outline are release 1.0's revision B
+# and outline are revision B's
 [frozen]
 start = "build/revb/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]

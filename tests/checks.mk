@@ -39,23 +39,23 @@ test-scan-sim: $(CELL_MODELS) $(call stitched,$(REVA))
 	  $(REVA)/$(CHECK_STAGE).v $(call check_chains,$(REVA))
 
 # Reset from X of the synthesized and both stitched netlists
-xprop-sim: $(CELL_MODELS) build/synth/nancy_dam.v $(call stitched,$(REVA)) $(call stitched,$(REVB))
-	@$(NETLIST_SIM) reset_x_tb build/synth/nancy_dam.v $(CHECKS)/reset/synth.log "reset check passed"
+xprop-sim: $(CELL_MODELS) $(NETLIST) $(call stitched,$(REVA)) $(call stitched,$(REVB))
+	@$(NETLIST_SIM) reset_x_tb $(NETLIST) $(CHECKS)/reset/synth.log "reset check passed"
 	@$(NETLIST_SIM) reset_x_tb $(REVA)/$(CHECK_STAGE).v $(CHECKS)/reset/reva_$(CHECK_STAGE).log "reset check passed"
 	@$(NETLIST_SIM) reset_x_tb $(REVB)/$(CHECK_STAGE).v $(CHECKS)/reset/revb_$(CHECK_STAGE).log "reset check passed"
 
 # The reset check must fail on a control register without reset
-test-xprop-sim: $(CELL_MODELS) build/synth/nancy_dam.v
-	@$(SIMULATION_ENVIRONMENT) bash tests/cases/reset_dropped/run.sh build/synth/nancy_dam.v
+test-xprop-sim: $(CELL_MODELS) $(NETLIST)
+	@$(SIMULATION_ENVIRONMENT) bash tests/cases/reset_dropped/run.sh $(NETLIST)
 
 # Vt mix, starting utilization and scan structure of both revisions
-check-targets: build/synth/nancy_dam.v $(REVA)/6_place.odb $(REVB)/6_place.odb $(REVA)/final.def \
+check-targets: $(NETLIST) $(REVA)/6_place.odb $(REVB)/6_place.odb $(REVA)/final.def \
   $(REVB)/final.def
-	python3 scripts/check_targets.py --revision A --synth build/synth/nancy_dam.v --def $(REVA)/6_place.def \
+	python3 scripts/check_targets.py --revision A --synth $(NETLIST) --def $(REVA)/6_place.def \
 	  --netlist $(REVA)/6_place.v --netlist $(REVA)/final.v
-	python3 scripts/check_targets.py --revision B --synth build/synth/nancy_dam.v --def $(REVB)/6_place.def \
+	python3 scripts/check_targets.py --revision B --synth $(NETLIST) --def $(REVB)/6_place.def \
 	  --netlist $(REVB)/6_place.v --netlist $(REVB)/final.v
 
 # The target check must fail on an SLVT share over 32%
-test-check-targets: build/synth/nancy_dam.v $(REVA)/6_place.odb
-	bash tests/cases/slvt_forced/run.sh build/synth/nancy_dam.v $(REVA)/6_place.def $(REVA)/6_place.v
+test-check-targets: $(NETLIST) $(REVA)/6_place.odb
+	bash tests/cases/slvt_forced/run.sh $(NETLIST) $(REVA)/6_place.def $(REVA)/6_place.v

@@ -24,13 +24,15 @@ step() {
   fi
 }
 
-# Patched sources of release 1.1, which the speed grade also synthesizes
-step "ECO: patched sources" make eco-source
+# Patched sources of release 1.1, which both revisions and the speed grade
+# synthesize
+step "release 1.1: patched sources" make eco-source
 
 # Layout through placement, in the background beside the function checks
 # Both outlines and the speed grade are placed by one make, which orders
 # their shared stages. Equivalence and the early sign-off follow, then the
-# next stepping's base, which starts from the speed grade's stages.
+# next stepping's base, whose spare clusters follow the speed grade's
+# placement.
 layout_steps() {
   step "placement of revision A and the speed grade" make -j 2 place grade-place
   step "flow" make ci-flow
@@ -51,7 +53,7 @@ layout_job=$!
 JOBS=${CI_JOBS:-3}
 export JOBS
 
-# Release 1.0: sources, bench, mutants and coverage
+# Release 1.1's sources of both revisions: bench, mutants and coverage
 function_lane() {
   step "bench revision A" signoff run signoff/nancy_dam_reva.toml --only lock,design,bench \
     --out build/signoff/ci-bench-reva -j "$JOBS"
@@ -61,29 +63,23 @@ function_lane() {
   step "coverage" signoff run signoff/nancy_dam_reva.toml --only coverage --out build/signoff/ci-coverage -j "$JOBS"
 }
 
-# Release 1.1 and the speed grade: the patched copy's bench, mutants,
-# coverage and hand mutants, then every bench run at the grade's clocks
+# Release 1.1's hand mutants of the changed logic, then every bench run at
+# the speed grade's clocks
 eco_lane() {
-  step "ECO: bench of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only lock,design,bench \
-    --out build/signoff/ci-eco-bench -j "$JOBS"
-  step "ECO: mutants of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only mutants \
-    --out build/signoff/ci-eco-mutants -j "$JOBS"
-  step "ECO: coverage of the patched sources" signoff run signoff/nancy_dam_reva_eco.toml --only coverage \
-    --out build/signoff/ci-eco-coverage -j "$JOBS"
-  step "ECO: hand mutants of the changed logic" make eco-mutants
+  step "release 1.1: hand mutants of the changed logic" make eco-mutants
   step "speed grade: bench at 909 ps with hclk at 2.5 ns" bash -c \
     "make grade-design && signoff run signoff/nancy_dam_revb_1100mhz.toml --only lock,design,bench \
     --out build/signoff/ci-bench-grade -j $JOBS"
 }
 
-# Release 1.5: the quiet-window sources, and the unit benches
+# Release 1.5: the quiet-window sources of the base, and the unit benches
 quiet_lane() {
   step "quiet window: bench of the patched sources" bash -c \
-    "make quiet-design && signoff run signoff/nancy_dam_revb_base2_eco.toml --only lock,design,bench \
+    "make base-design && signoff run signoff/nancy_dam_revb_base2.toml --only lock,design,bench \
     --out build/signoff/ci-quiet-bench -j $JOBS"
-  step "quiet window: mutants of the patched sources" signoff run signoff/nancy_dam_revb_base2_eco.toml \
+  step "quiet window: mutants of the patched sources" signoff run signoff/nancy_dam_revb_base2.toml \
     --only mutants --out build/signoff/ci-quiet-mutants -j "$JOBS"
-  step "quiet window: coverage of the patched sources" signoff run signoff/nancy_dam_revb_base2_eco.toml \
+  step "quiet window: coverage of the patched sources" signoff run signoff/nancy_dam_revb_base2.toml \
     --only coverage --out build/signoff/ci-quiet-coverage -j "$JOBS"
   step "quiet window: hand mutants of the changed logic" make quiet-mutants
   for script in tests/unit/run_*.sh; do
@@ -163,10 +159,6 @@ step "scan shift through every chain" make scan-sim
 step "scan shift rejects swapped scan connections" make test-scan-sim
 step "no control output unknown after reset" make xprop-sim
 step "reset check rejects a register without reset" make test-xprop-sim
-
-# Release 1.1: the ECO's difference on the placed revision A
-step "ECO: difference on the placed revision A" make eco-ci-patch
-step "ECO: patch check rejects a damaged patch" make test-eco-patch
 
 # Count the verdicts
 passed=$(grep -c "^passed " "$verdicts")
