@@ -56,14 +56,19 @@ $(eval $(call outline_b,$(BASE),$(BASE_FULL),$(BASE_NETLIST),$(BASE_ENVIRONMENT)
 $(eval $(call back_end,$(BASE),$(BASE_NETLIST),$(BASE_ENVIRONMENT),$(BASE_INPUTS)))
 
 # Design descriptions for sign-off, one for each period
-# Both run the bench with hclk at 2.5 ns.
-$(BASE)/design.json: $(QUIET_SOURCE)/design.json scripts/eco_design.py
+# Both run the bench with hclk at 2.5 ns. Each is written anew on every run
+# and kept only if its content changed, because a description left from a
+# build of other sources would look newer than its inputs.
+$(BASE)/design.json: $(QUIET_SOURCE)/design.json scripts/eco_design.py FORCE
 	@mkdir -p $(@D)
-	python3 scripts/eco_design.py design.json $(QUIET_SOURCE) 1.0 > $@
+	python3 scripts/eco_design.py design.json $(QUIET_SOURCE) 1.0 > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv -f $@.new.$$PPID $@; fi
 
-$(BASE)/design_1100mhz.json: $(QUIET_SOURCE)/design.json scripts/eco_design.py $(GRADE)/period.txt
+$(BASE)/design_1100mhz.json: $(QUIET_SOURCE)/design.json scripts/eco_design.py $(GRADE)/period.txt FORCE
 	@mkdir -p $(@D)
-	python3 scripts/eco_design.py design.json $(QUIET_SOURCE) $$(python3 -c 'print($(GRADE_PERIOD_PS) / 1000)') > $@
+	python3 scripts/eco_design.py design.json $(QUIET_SOURCE) $$(python3 -c 'print($(GRADE_PERIOD_PS) / 1000)') \
+	  > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv -f $@.new.$$PPID $@; fi
 
 .PHONY: base-design
 base-design: $(BASE)/design.json $(BASE)/design_1100mhz.json
