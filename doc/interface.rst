@@ -519,7 +519,7 @@ completion flag is set or not. With it clear, only flagged submessages count.
 A window write that sets or clears the bit takes effect at its point in the
 stream, like any other table write. Release 1.0's layouts lack the bit: in
 them bit 54 is reserved, stored as written, and only flagged submessages
-count. The bit is added to both revisions by the ECO of release 1.1.
+count. Both revisions, the speed grade and every later part have the bit.
 
 With bit 55 set, a submessage that fails the window's bounds check (row 3 of
 the submessage outcome table) raises no event, whether the entry is valid or
@@ -527,9 +527,10 @@ not. It is still dropped without a write request and does not count. A
 malformed carrier and a tag miss raise their events whatever the bit holds,
 and two lanes of one pair each follow the bit of their own window. A window
 write that sets or clears the bit takes effect at its point in the stream.
-Only the next stepping's base has the bit, which the ECO of release 1.5 adds
-to it. In every other layout bit 55 is reserved, stored as written, and every
-bounds fault raises its event.
+The next stepping's base from release 1.5 on and both derivatives have the
+bit. In revisions A and B and the speed grade, and in releases 1.0 to 1.4,
+bit 55 is reserved, stored as written, and every bounds fault raises its
+event.
 
 .. list-table:: Counter entry
    :header-rows: 1

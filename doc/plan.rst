@@ -951,8 +951,9 @@ the settings, ``flow/stage_gates.tcl``):
    repairs hold.
 
 The released revisions keep their hold buffers. In the speed grade the
-functional class falls to 416 buffers, against 3,013 in release 1.0's
-revision B (run 011).
+functional class has 1,483 buffers, against 2,119 in revision B and 3,013
+in release 1.0's revision B (run 030). The count follows the clock tree
+closely: release 1.7's layout of the speed grade had 416 (run 011).
 
 Next stepping base of release 1.4
 ---------------------------------

@@ -39,3 +39,5 @@ run,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold,overflow,drc
 026-low-power-placement,2026-12-24,first layouts of the low-power derivative to GDS (flow's extraction; hclk region and clock gate hanging decided),2,43096,6771.4,124.3,0,+1.3 FF,,0
 027-low-power-signoff,2026-12-24,sign-off of the low-power derivative (SIGNOFF PASS with --record; 124.8 mW in the window),2,43096,6771.4,128.1,0,+2.9 FF,,0
 028-release-1.7,2026-12-24,clean-checkout sign-off of all eleven configurations; low-power derivative shown (SIGNOFF PASS with --release),2,43096,6771.4,128.1,0,+2.9 FF,,0
+029-release-1.8-layouts,2026-12-25,every part laid out afresh from its full sources with the slave's mend; revision A shown (flow's extraction),2,42318,6592.0,127.4,0,+9.5 FF,,0
+030-release-1.8-signoff,2026-12-25,sign-off of all seven configurations (SIGNOFF PASS with --record); revision A shown,2,42318,6592.0,136.0,0,+9.3 FF,,0
