@@ -149,7 +149,7 @@ def reached(design, net, pin_name):
                 found.append(("PIN", pin_name))
             elif pin == pin_name:
                 found.append((inst, pin))
-            elif pin == "A" and re.match(r"(BUF|INV|HB)", design.components.get(inst, ("",))[0]):
+            elif pin == "A" and re.match(r"(CK)?(BUF|INV|HB)", design.components.get(inst, ("",))[0]):
                 output = design.net_of.get((inst, "Y"))
                 if output:
                     nets.append(output)
