@@ -4,15 +4,15 @@ Nancy-DAM integration notes
 Nancy-DAM is delivered as two hard blocks from one netlist. Revision A fills
 the full outline and ships in the current stepping. Revision B is the same
 placement on an outline 53 rows lower, because the completion-event engine
-north of it takes the top 12% of the height in the next stepping. Release 1.2
-adds a 1.1 GHz part for revision B's slot, release 1.4 one base of
-revision B for both speed grades of the next stepping, and release 1.6 a
-derivative with a deeper tag table on an outline of its own, and release 1.7
-a low-power drop-in for that derivative, each with a section of its own. This page tells you what you need to place these blocks
-in the chip: the outline,
-the pins, the supplies, the clocks and the budgets that the block's timing
-assumes of you. The ports themselves are specified in the Nancy-DAM
-interface, and the figures below name the run that measured them.
+north of it takes the top 12% of the height in the next stepping. Four more
+parts have a section each: a 1.1 GHz part for revision B's slot, the next
+stepping's base of revision B for both speed grades, a derivative with a
+deeper tag table on an outline of its own, and a low-power drop-in for that
+derivative. This page tells you what you need to place these blocks in the
+chip: the outline, the pins, the supplies, the clocks and the budgets that
+the block's timing assumes of you. The ports themselves are specified in the
+Nancy-DAM interface. Every part is laid out in run 029 and signed off in
+run 030, and each figure below names the run that measured it.
 
 Outline
 -------
@@ -20,18 +20,18 @@ Outline
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure (run 030)
      - Revision A
      - Revision B
    * - Die (um)
-     - 201.15 x 118.26
-     - 201.15 x 103.95
+     - 200.826 x 118.260
+     - 200.826 x 103.950
    * - Die area (um2)
-     - 23,788
-     - 20,910
+     - 23,750
+     - 20,876
    * - Core (um), 2.16 um inside the die
-     - 196.83 x 113.94 (422 rows)
-     - 196.83 x 99.63 (369 rows)
+     - 196.506 x 113.940 (422 rows)
+     - 196.506 x 99.630 (369 rows)
    * - Macros
      - 12, in one row on the core's south edge
      - the same, in the same places
@@ -45,11 +45,9 @@ supply mesh. The hand-off views of each revision are built by
 abstract, netlist with and without physical cells, SPEF and Liberty at SS,
 TT and FF, and the SDC of each mode.
 
-The views of release 1.1 come from the layouts after its ECO (window entry
-bit 54, see the Nancy-DAM interface), which added 3 cells to each revision
-and moved no released cell. Outline, pins, supplies, clock trees and scan
-chains are those of release 1.0, so every figure on this page holds for both
-releases unless it names run 010. Release 1.0's layouts lack bit 54.
+Both revisions have release 1.1's function. Window entry bit 54 (count every
+submessage) is in their netlist from synthesis on, and bit 55 is reserved
+(the Nancy-DAM interface, table "Window entry").
 
 Pins
 ----
@@ -58,7 +56,9 @@ Every pin is placed from the pin order, ``flow/pin_order.txt``, which gives
 each bus its edge, layer, pitch and first position, bit 0 first. West, east
 and south pins stand at the same place on the same layer in both revisions.
 North pins keep their x positions and move down with the edge, by 14.31 um.
-Positions are in um from the die's south-west corner, along the edge.
+Every pin abuts its edge, so the east pins stand at x = 200.826 um.
+Positions are in um from the die's south-west corner, along the edge, and
+are those of the final DEFs of run 029.
 
 .. list-table::
    :header-rows: 1
@@ -125,10 +125,9 @@ The specification allows 2% of static IR drop per rail. In a chip the drops
 of the parent grid and of the block add, so the block's own drop is what it
 takes of that 2%. The sign-off's drop of each revision, fed at every M9
 strap and with 3 mW for each 256x32 macro and 4 mW for each 128x64 macro, is
-6.16 mV (0.88%) in both revisions (run 009). The project's own estimate,
-which takes the default activity of the inputs, reads 1.46% in revision A and
-1.47% in revision B on VSS. Hold the parent's own drop at the block's M9
-straps under 0.5%, so that the two add to less than 2% with either figure.
+6.16 mV (0.88%) on VSS in both revisions (run 030). Hold the parent's own
+drop at the block's M9 straps under 0.5%, so that the two add to less than
+2%.
 
 Clocks
 ------
@@ -149,33 +148,33 @@ delay below to the clock at the pin.
      - Mean insertion (B)
      - Spread (B)
    * - ``clk``, SS
-     - 284.4 ps
-     - 250.9 to 301.4 ps
-     - 271.3 ps
-     - 247.5 to 286.4 ps
+     - 283.8 ps
+     - 256.2 to 296.7 ps
+     - 280.6 ps
+     - 253.1 to 293.1 ps
    * - ``clk``, FF
-     - 160.7 ps
-     - 141.7 to 170.9 ps
-     - 153.4 ps
-     - 142.9 to 167.1 ps
+     - 161.0 ps
+     - 145.3 to 171.7 ps
+     - 158.9 ps
+     - 143.1 to 168.6 ps
    * - ``hclk``, SS
-     - 79.3 ps
-     - 78.4 to 80.4 ps
+     - 80.0 ps
+     - 79.5 to 80.7 ps
      - 79.6 ps
-     - 78.9 to 80.4 ps
+     - 79.1 to 80.3 ps
    * - ``hclk``, FF
-     - 45.3 ps
-     - 44.4 to 46.3 ps
      - 45.5 ps
-     - 44.6 to 46.2 ps
+     - 45.0 to 46.0 ps
+     - 45.3 ps
+     - 44.7 to 45.8 ps
 
 The spread of ``clk`` is wider than the tree's own skew on purpose. The
 carrier input registers are clocked ahead of the mean, so that their inputs
-meet hold with no minimum input delay, and they make the early end of the
-spread. The macros' clock pins hang on the register tree and arrive 11 to
-14 ps after the registers' mean at SS and 9 to 12 ps after it at FF. ``make clock-report`` gives these figures for the
-current layout. Those above are of run 009's layouts, over the register
-clock pins, with the flow's own extraction.
+meet hold with no minimum input delay, and they lie at the early end of the
+spread. The macros' clock pins hang on the register tree and arrive 9 to
+18 ps after the registers' mean at SS and 6 to 12 ps after it at FF.
+``make clock-report`` gives these figures over the register clock pins,
+with the flow's own extraction. Those above are of run 030.
 
 Port budgets
 ------------
@@ -256,7 +255,7 @@ pattern.
 
    * - Chains
      - Clock
-     - Flops (both revisions)
+     - Flops (both revisions, run 030)
    * - 0 to 9
      - ``clk``
      - 922 each
@@ -265,7 +264,7 @@ pattern.
      - 923
    * - 11
      - ``hclk``
-     - 195
+     - 198
 
 The chains are stitched by location and then, once the clock tree stands,
 again leaf by leaf of the tree, so the order of flops in each chain differs
@@ -275,21 +274,20 @@ shift order for the test program.
 The 1.1 GHz part of revision B
 ------------------------------
 
-Release 1.2 adds a second part for revision B's slot, built afresh for a
-``clk`` period of 909 ps (level ``nancy_dam_revb_1100mhz``, built into
-``build/revb_1100mhz``). It has release 1.1's function, bit 54 included. Its
-outline, pins, pin order, supply straps, scan ports and chain count are
-revision B's, and the sign-off's frozen check holds its ports, pins, pin order
-and outline against release 1.0's revision B, so you can place either part
-without change. ``make views`` builds its views into
-``build/views/revb_1100mhz``.
+A second part for revision B's slot is built for a ``clk`` period of 909 ps
+(level ``nancy_dam_revb_1100mhz``, built into ``build/revb_1100mhz``). It has
+release 1.1's function, bit 54 included. Its outline, pins, pin order, supply
+straps, scan ports and chain count are revision B's, and the sign-off's
+frozen check holds its ports, pins, pin order and outline against revision
+B's layout (run 030), so you can place either part without change.
+``make views`` builds its views into ``build/views/revb_1100mhz``.
 
 What differs between the two parts:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
+   * - Item (run 030)
      - Revision B
      - 1.1 GHz part
    * - ``clk`` period in the SDC
@@ -298,67 +296,21 @@ What differs between the two parts:
    * - Bound on ``rst_n``, ``hresetn`` and crossings into ``clk``
      - 1000 ps
      - 909 ps
-   * - ``clk`` mean insertion at SS, spread (run 011)
-     - 271.3 ps, 247.5 to 286.4 ps
-     - 274.6 ps, 237.9 to 310.2 ps
-   * - ``clk`` mean insertion at FF, spread (run 011)
-     - 153.4 ps, 142.9 to 167.1 ps
-     - 156.2 ps, 134.0 to 174.1 ps
-   * - Power at the workload
-     - 90.0 mW (sign-off, run 010)
-     - 98.6 mW (sign-off, run 014)
-   * - Static IR drop, worst rail
-     - 0.88%, 6.16 mV (sign-off, run 010)
-     - 0.97%, 6.77 mV (sign-off, run 014)
-   * - Macro powers for your IR budget
-     - 3 mW and 4 mW
-     - 3.3 mW and 4.4 mW
-
-Every I/O delay of the port budgets above is the same in ps for both parts,
-so the logic around the block needs no change. Inside the block each
-``clk`` port path has 91 ps less. The wider ``clk`` spread of the 1.1 GHz part
-is on purpose: consecutive payload and header stages are clocked so that
-each register is clocked no earlier than the one that feeds it, which takes
-out most of their hold buffers. Port registers stay within 5% of the period
-of the mean at every corner. The order of flops in each scan chain is the
-part's own, in ``build/revb_1100mhz/scan_chains_cts.txt``.
-
-The part's function was simulated at its own clocks: every testbench run
-passes at 909 ps with ``hclk`` at 2.5 ns, a ratio of 2.75, on the RTL and on
-the synthesized and final netlists (run 014). Its power and IR drop come from
-the sign-off's workload at those clocks. The parent's budget of 0.5% at the M9
-straps holds for this part too, since 0.97% and 0.5% add to less than 2%.
-
-The next stepping's base of revision B
---------------------------------------
-
-The next stepping takes one layout for revision B's slot: release 1.4's base
-(``build/revb_base2``). A stepping has one mask set, so the 1.0 GHz and the
-1.1 GHz parts are the same layout, sorted by speed at test. The base is
-signed off at both periods (levels ``nancy_dam_revb_base2`` and
-``nancy_dam_revb_base2_1100mhz``). Release 1.1's revision B and release 1.2's
-speed grade stay available but are not for the next stepping. The base has
-release 1.1's function, revision B's outline, pins, pin order, supplies and
-scan ports, and 672 spare cells in 32 clusters for metal-only changes.
-``make views`` builds its views into ``build/views/revb_base2`` (SDC and
-Liberty at 1.0 ns) and ``build/views/revb_base2_1100mhz`` (at 909 ps). Both
-netlists hold the spare cells.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (run 017)
-     - 1.0 GHz part
-     - 1.1 GHz part
-   * - Worst setup slack at SS
-     - +135.1 ps
-     - +44.1 ps
-   * - Worst hold slack at FF
-     - +4.8 ps
-     - +4.8 ps
+   * - ``clk`` mean insertion at SS, spread
+     - 280.6 ps, 253.1 to 293.1 ps
+     - 283.6 ps, 238.0 to 336.2 ps
+   * - ``clk`` mean insertion at FF, spread
+     - 158.9 ps, 143.1 to 168.6 ps
+     - 160.4 ps, 133.8 to 189.7 ps
+   * - ``hclk`` mean insertion at SS and FF
+     - 79.6 ps and 45.3 ps
+     - 77.6 ps and 44.6 ps
+   * - Hold buffers on functional paths
+     - 2,119
+     - 1,483
    * - Power at the workload
      - 89.8 mW
-     - 98.6 mW
+     - 99.0 mW
    * - Static IR drop, worst rail
      - 0.88%, 6.16 mV
      - 0.97%, 6.77 mV
@@ -366,104 +318,162 @@ netlists hold the spare cells.
      - 3 mW and 4 mW
      - 3.3 mW and 4.4 mW
 
-The I/O delays are those of revision B for both parts. Late changes in the
-logic behind ``wr_ready`` (the write output's ready handling, the event
-queue's room and the counter update's registers that wait on it) are bound by
-the port budget of 450 ps outside, which leaves 429 ps inside at 909 ps. A
-metal-only change there costs up to 34 ps of setup (one spare gate at the
-spare distance, the Nancy-DAM plan, ECO reserve), which the 1.1 GHz part has
-(+42.9 ps on those paths in run 017) but with little to spare, so such a change
-must be timed for both parts and may be limited to the 1.0 GHz part.
+Every I/O delay of the port budgets above is the same in ps for both parts,
+so the logic around the block needs no change. Inside the block each ``clk``
+port path has 91 ps less. The wider ``clk`` spread of the 1.1 GHz part is on
+purpose. The clock gates of consecutive payload and header stages share leaf
+buffers and are padded so that each stage is clocked close to the stage that
+it feeds, to take skew out of their hold checks (the Nancy-DAM design plan,
+Clock gates of consecutive stages). Port registers stay within 5% of the
+period of the mean at every corner. The order of flops in each scan chain is
+the part's own, in ``build/revb_1100mhz/scan_chains_cts.txt``.
 
-The quiet-window change of the base
------------------------------------
+The part's function was simulated at its own clocks: every testbench run
+passes at 909 ps with ``hclk`` at 2.5 ns, a ratio of 2.75, on the RTL and on
+the synthesized and final netlists (run 030). Its power and IR drop come from
+the sign-off's workload at those clocks. The parent's budget of 0.5% at the M9
+straps holds for this part too, since 0.97% and 0.5% add to less than 2%.
 
-The next stepping's base takes its first metal-only change: window entry bit
-55 becomes "quiet window" (the interface, window entry). Only parts made from
-the changed base have the bit. Parts of releases 1.0 to 1.4, and the base of
-release 1.4 without the change, keep bit 55 reserved and raise every bounds
-fault.
+The next stepping's base of revision B
+--------------------------------------
 
-The change alters these masks of the base, read from the two GDS files
-(``make base-eco-masks``, run 020). Every other mask, from V4 up and every
-base layer, is the base's.
+The next stepping takes one layout for revision B's slot: the base
+(``build/revb_base2``). A stepping has one mask set, so the 1.0 GHz and the
+1.1 GHz parts are the same layout, sorted by speed at test. The base is
+signed off at both periods (levels ``nancy_dam_revb_base2`` and
+``nancy_dam_revb_base2_1100mhz``). Revision B and the 1.1 GHz part stay
+available but are not for the next stepping. The base has release 1.5's
+function, with window entry bits 54 and 55, and revision B's outline, pins,
+pin order, supplies and scan ports, which the sign-off's frozen check holds
+against revision B's layout (run 030). It carries 672 spare cells in 32
+clusters for metal-only changes. ``make views`` builds its views into
+``build/views/revb_base2`` (SDC and Liberty at 1.0 ns) and
+``build/views/revb_base2_1100mhz`` (at 909 ps). Both netlists hold the spare
+cells.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mask
-     - Shapes gone
-     - Shapes new
-   * - M1
-     - 21
-     - 54
-   * - V1
-     - 21
-     - 44
-   * - M2
-     - 50
-     - 226
-   * - V2
-     - 11
-     - 97
-   * - M3
-     - 25
-     - 573
-   * - V3
-     - 5
-     - 278
-   * - M4
-     - 7
-     - 430
+   * - Figure (run 030)
+     - 1.0 GHz part
+     - 1.1 GHz part
+   * - Worst setup slack at SS
+     - +122.6 ps
+     - +31.6 ps
+   * - Worst hold slack at FF
+     - +9.4 ps
+     - +9.4 ps
+   * - Power at the workload
+     - 89.9 mW
+     - 98.7 mW
+   * - Static IR drop, worst rail
+     - 0.88%, 6.16 mV
+     - 0.97%, 6.77 mV
+   * - Macro powers for your IR budget
+     - 3 mW and 4 mW
+     - 3.3 mW and 4.4 mW
 
-Ports, pins, outline, supplies, scan chains and the clock tree are the
-base's. The LEF holds the base's pins and obstructions, pin for pin (only the
-supply pins stand first in the file instead of last), and the views in
-``build/views/revb_base2_eco`` (1.0 ns) and
-``build/views/revb_base2_eco_1100mhz`` (909 ps) replace those of the base.
-At 909 ps the worst setup slack at SS is +16.0 ps, on the changed valid path
-from the counter macros to the event queue; hold at FF is +4.8 ps, as in the
-base. Power and IR drop are the base's to within 0.1 mW (run 020).
+The two parts share one clock tree. The mean insertion of ``clk`` is
+292.7 ps at SS (260.3 to 336.5 ps) and 165.3 ps at FF (145.0 to 191.4 ps),
+and that of ``hclk`` 77.1 ps at SS and 44.4 ps at FF (run 030). Add these,
+not revision B's, to the clocks at the pins when you budget paths into or
+out of the base.
 
-Spare inventory after the change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The I/O delays are those of revision B for both parts. Late changes in the
+logic behind ``wr_ready`` (the write output's ready handling, the event
+queue's room and the counter update's registers that wait on it) are bound by
+the port budget of 450 ps outside, which leaves 429 ps inside at 909 ps. A
+metal-only change there costs up to 34 ps of setup for one spare gate at the
+spare distance (run 017, the Nancy-DAM design plan, ECO reserve). The worst
+path of the 1.1 GHz part runs from ``wr_ready`` to the event queue's
+``room_two`` register and has +31.6 ps (run 030), less than that reserve, so
+a change of one gate at the full spare distance behind ``wr_ready`` can fail
+the 1.1 GHz part. The same path has +122.6 ps in the 1.0 GHz part. Such a
+change must be timed for both parts and may be limited to the 1.0 GHz part.
+
+Bit 55 and the spare cells of the base
+--------------------------------------
+
+The base has window entry bit 55 ("quiet window", the Nancy-DAM interface,
+table "Window entry") in its netlist from synthesis on, as both derivatives
+do. Revisions A and B and the 1.1 GHz part keep bit 55 reserved and raise
+every bounds fault. None of the base's spare cells is in use, so the whole
+inventory below is open to metal-only changes of the next stepping.
+
+Spare inventory
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Master
-     - Used
-     - Left
-     - Logic cells beyond 27 um
-   * - AO22x1
-     - 2 (clusters 1, 8)
-     - 30
-     - 0
-   * - AOI21x1
-     - 2 (clusters 9, 17)
-     - 30
-     - 323 (up to 31.0 um)
-   * - NAND2x1
-     - 2 (cluster 28)
-     - 62
-     - 0
-   * - INVx2
-     - 4 (clusters 9, 17)
-     - 60
-     - 271 (up to 30.9 um)
-   * - every other master
-     - 0
-     - as in the base
-     - 0
+     - Each cluster
+     - Base
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 64
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 32
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 64
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 64
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 32
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 32
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 32
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 32
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 32
+   * - ``XNOR2x1_ASAP7_75t_L``
+     - 1
+     - 32
+   * - ``HB1xp67_ASAP7_75t_R``
+     - 1
+     - 32
+   * - ``HB2xp67_ASAP7_75t_R``
+     - 1
+     - 32
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - 32
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 32
+   * - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - 32
+   * - ``TIELOx1_ASAP7_75t_L``, which tie the spare inputs
+     - 3
+     - 96
+   * - All
+     - 21
+     - 672
+
+Every spare input is on a tie-low cell of its cluster, no spare output is
+connected and no spare is in a scan chain. Every logic cell lies within the
+spare distance of 27.0 um of a cell of each spare type, and the farthest is
+26.76 um from its nearest AOI21x1 (``make base-check-spares``, run 030).
 
 The derivative with a deeper tag table
 --------------------------------------
 
-Release 1.6 adds a part of its own for adapters that keep more puts in
-flight: the derivative (level ``nancy_dam_tag4k``, ``build/tag4k``), with 4
-ways x 1,024 sets in the tag table and release 1.5's function, window entry
-bits 54 and 55 included. It does not fit revision A's or revision B's slot.
-Its ports, clocks, resets, scan chains, modes, I/O delays and layers are
+Adapters that keep more puts in flight take a part of their own: the
+derivative (level ``nancy_dam_tag4k``, ``build/tag4k``), with 4 ways x 1,024
+sets in the tag table and release 1.5's function, window entry bits 54 and 55
+included. It does not fit revision A's or revision B's slot. Its ports,
+clocks, resets, scan ports and chain count, modes, I/O delays and layers are
 revision A's, and so is everything on this page that names no outline,
 position or figure. ``make views`` builds its views into
 ``build/views/tag4k`` (SDC and Liberty at 1.0 ns).
@@ -471,7 +481,7 @@ position or figure. ``make views`` builds its views into
 .. list-table::
    :header-rows: 1
 
-   * - Figure (runs 022 and 023)
+   * - Figure (run 030)
      - Derivative
    * - Die (um)
      - 230.418 x 135.540 (31,231 um2), 1.7 times as wide as high
@@ -484,17 +494,20 @@ position or figure. ``make views`` builds its views into
      - VDD and VSS as M9 straps north to south, 1.2 um wide, one pair every
        6.48 um, as in revision A
    * - Worst setup slack at SS, worst hold slack at FF
-     - +141.3 ps, +10.1 ps
+     - +120.0 ps, +7.3 ps
    * - Power at the workload
-     - 129.9 mW (125.8 mW in the macros)
+     - 129.8 mW (125.8 mW in the macros)
    * - Static IR drop, worst rail, with 3 mW for each 256x32 macro and
        4 mW for each 128x64 macro
      - 0.85%, 5.94 mV
    * - Clock insertion, mean at SS and FF
-     - ``clk`` 308.6 and 176.7 ps, ``hclk`` 223.3 and 135.3 ps
+     - ``clk`` 347.5 and 200.6 ps, ``hclk`` 81.5 and 46.4 ps
+   * - Scan chains
+     - 0 to 10 of 946 or 947 flops each, 11 of 199 flops
 
 The pins keep revision A's groups, layers and order on every edge, at the
-derivative's own positions (``flow/pin_order_tag4k.txt``):
+derivative's own positions (``flow/pin_order_tag4k.txt``, final DEF of
+run 029):
 
 .. list-table::
    :header-rows: 1
@@ -539,52 +552,55 @@ the released parts must take the derivative's map, because an address of the
 released map can reach another table here: a word written at 0x2000 lands in
 a tag entry.
 
-The ``hclk`` tree reaches registers across 150 um of the south of the die,
-so its insertion is 223 ps at SS against revision A's 79 ps. The block's
-AHB-Lite budgets count from that mean, so add it to ``hclk`` at the pin when
-you budget the bus outside (run 023).
+The ``hclk`` registers stand in the south-west gap beside the AHB-Lite pins
+(final DEF of run 029), as in revision A, so the ``hclk`` insertion is about
+revision A's. The ``clk`` insertion at SS is 347.5 ps against revision A's
+283.8 ps (run 030). The block's budgets count from each clock's mean, so add
+the derivative's own figures to the clocks at the pins when you budget paths
+outside.
 
 The low-power derivative
 ------------------------
 
-Release 1.7 adds a drop-in for the derivative: the low-power derivative
-(level ``nancy_dam_tag4k_low_power``, ``build/tag4k_low_power``). Inside the
-macro wrappers each macro clock is gated by its access; nothing else
-changes that you can see. Its outline, pins and pin order, macro places,
-supplies, ports, address map, clocks, resets, scan chains and budgets are
-the derivative's, and the pin comparison against the derivative shows no
-change on any edge. ``make views`` builds its views into
+The low-power derivative (level ``nancy_dam_tag4k_low_power``,
+``build/tag4k_low_power``) is a drop-in for the derivative. Inside the macro
+wrappers each macro clock is gated by its access, and nothing else changes
+that you can see. Its outline, pins and pin order, macro places, supplies,
+ports, address map, clocks, resets, scan chains and budgets are the
+derivative's, and the two final DEFs of run 029 place every pin and macro
+alike. ``make views`` builds its views into
 ``build/views/tag4k_low_power``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (runs 025 and 027)
+   * - Figure (run 030)
      - Derivative
      - Low-power derivative
    * - Power in the workload's measuring window (1,000 cycles at two
        submessages a cycle)
-     - 148.9 mW
-     - 124.8 mW (103.0 mW in the macros)
+     - not measured on this layout (148.9 mW on release 1.7's layout,
+       run 025)
+     - 125.3 mW (103.0 mW in the macros)
    * - Power over the whole workload run, mostly the table load
-     - 129.9 mW
+     - 129.8 mW
      - not measured
    * - Worst setup slack at SS, worst hold slack at FF
-     - +141.3 ps, +10.1 ps
-     - +128.1 ps, +2.9 ps
+     - +120.0 ps, +7.3 ps
+     - +116.0 ps, +4.9 ps
    * - Static IR drop, worst rail, every macro at the specification's figure
      - 0.85%, 5.94 mV
      - 0.76%, 5.31 mV
-   * - Clock insertion, mean at SS (sign-off)
-     - ``clk`` 308.6 ps, ``hclk`` 223.3 ps
-     - ``clk`` 316.2 ps, ``hclk`` 88.6 ps
+   * - Clock insertion, mean at SS
+     - ``clk`` 347.5 ps, ``hclk`` 81.5 ps
+     - ``clk`` 303.8 ps, ``hclk`` 90.5 ps
 
-Its ``hclk`` registers stand in the south-west gap beside the AHB-Lite
-pins, so the ``hclk`` insertion that you add to the bus budgets is 89 ps at
-SS, about revision A's, and not the derivative's 223 ps. Use the power
-figure in the window for the supply and thermal budget of sustained traffic;
-both power figures rest on the macros' Liberty and the specification's
-figures, so they are estimates.
+Its ``hclk`` registers are held in the south-west gap beside the AHB-Lite
+pins by a placement region. Add the part's own insertion to the clocks at
+the pins when you budget paths outside, since both clocks differ from the
+derivative's. Use the power figure in the window for the supply and thermal
+budget of sustained traffic. Both power figures rest on the macros' Liberty
+and the specification's figures, so they are estimates.
 
 What was not checked
 --------------------
@@ -606,3 +622,10 @@ What was not checked
 - The input capacitance in the Liberty models is the layout tool's pin and
   wire load of each input, bus bits included; it was not compared with a
   parent's extraction.
+- The project's own static IR drop estimate (``make ir-drop``), which takes
+  the default activity of the inputs, was not run on the layouts of run 029.
+- The derivative's power in the workload's measuring window was not measured
+  on its layout of run 029.
+- Each part was signed off once on the layouts of run 029 (run 030). One
+  ``make signoff`` that rebuilds and judges every part from a clean checkout
+  was not run.

@@ -478,7 +478,7 @@ and a 64-bit access at 0x2000 ends with ERROR, as at any tag address.
    * - Part
      - Tag table
      - Address map
-   * - Revisions A and B, their ECOs, the speed grade and the next stepping's base
+   * - Revisions A and B, the speed grade and the next stepping's base
      - 4 ways x 512 sets
      - released
    * - Derivative (``nancy_dam_tag4k``)

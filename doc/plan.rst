@@ -763,7 +763,9 @@ Releases 1.1 and 1.5 made their changes on routed layouts, as the next two
 sections describe: an ECO that added cells to release 1.0's revisions, and a
 metal-only change on release 1.4's base. Their stages are kept in
 ``flow/eco_stage.mk`` and ``flow/eco_base_stage.mk``, which the Makefile does
-not include, and run at commit a5e4756 (tag ``v1.7``). From release 1.8 on,
+not include, and run at commit a5e4756 (tag ``v1.7``), as do the targets
+that those sections name (``make eco``, ``make base-eco`` and their checks
+and reports). From release 1.8 on,
 each part is laid out afresh from its copy of the sources, so its layout
 carries those changes from synthesis on.
 
@@ -900,16 +902,15 @@ speed grade's sign-off configuration and ``flow/settings_1100mhz.tcl`` set.
 Build
 ~~~~~
 
-``make grade-gds`` builds ``build/revb_1100mhz`` from the ECO's patched copy
+``make grade-gds`` builds ``build/revb_1100mhz`` from release 1.1's patched copy
 of the sources. Synthesis runs the released script at 909 ps. The floorplan
-stage takes its rows and sites from release 1.0's revision A floorplan rather
+stage takes its rows and sites from revision A's floorplan rather
 than from its own netlist's area, and the flow then runs as for the released
 revisions: placement on revision A's outline under the strip's blockage,
 revision B's cut, clock trees, repair, routing and fill, each stage reading
 ``flow/settings_1100mhz.tcl`` after the released settings. So the macro row,
 pins, power grid and chains come out as revision B's, and the sign-off's
-frozen check holds ports, pins, pin order and outline against release 1.0's
-revision B.
+frozen check holds ports, pins, pin order and outline against revision B.
 
 Synthesis at 909 ps gives the same size as at 1000 ps (5,096 um2 of cells
 against 5,102 um2), so the starting utilization on revision B's core is
@@ -951,8 +952,8 @@ the settings, ``flow/stage_gates.tcl``):
    repairs hold.
 
 The released revisions keep their hold buffers. In the speed grade the
-functional class has 1,483 buffers, against 2,119 in revision B and 3,013
-in release 1.0's revision B (run 030). The count follows the clock tree
+functional class has 1,483 buffers, against 2,119 in revision B (run 030)
+and 3,013 in release 1.0's revision B (run 009). The count follows the clock tree
 closely: release 1.7's layout of the speed grade had 416 (run 011).
 
 Next stepping base of release 1.4
@@ -975,7 +976,7 @@ there the flow is the speed grade's: placement on revision A's outline, the
 cut to revision B, clock trees with the stage clock gates, routing and fill.
 Outline, macro places, pins, pin order, supplies and scan chains are
 revision B's, and the sign-off's frozen check holds ports, pins, pin order and
-outline against release 1.0's revision B. No RTL change was needed.
+outline against revision B. No RTL change was needed.
 
 Spare cells
 ~~~~~~~~~~~
