@@ -626,6 +626,3 @@ What was not checked
   the default activity of the inputs, was not run on the layouts of run 029.
 - The derivative's power in the workload's measuring window was not measured
   on its layout of run 029.
-- Each part was signed off once on the layouts of run 029 (run 030). One
-  ``make signoff`` that rebuilds and judges every part from a clean checkout
-  was not run.

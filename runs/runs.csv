@@ -41,3 +41,4 @@ run,date,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold,overflow,drc
 028-release-1.7,2026-12-24,clean-checkout sign-off of all eleven configurations; low-power derivative shown (SIGNOFF PASS with --release),2,43096,6771.4,128.1,0,+2.9 FF,,0
 029-release-1.8-layouts,2026-12-25,every part laid out afresh from its full sources with the slave's mend; revision A shown (flow's extraction),2,42318,6592.0,127.4,0,+9.5 FF,,0
 030-release-1.8-signoff,2026-12-25,sign-off of all seven configurations (SIGNOFF PASS with --record); revision A shown,2,42318,6592.0,136.0,0,+9.3 FF,,0
+031-release-1.8,2026-12-25,clean-checkout sign-off of all seven configurations; revision A shown (SIGNOFF PASS with --release),2,42318,6592.0,135.9,0,+9.3 FF,,0
